@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+worked concrete cases through it. Each finding below is carried by the
+specification, and each names the test or run that covers it. A second reading
+of the plan later added cases S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The high band rises at sample 1 and falls at sample 5 of one cycle. With
+       one hit a machine a cycle the fall is lost, so a qualified low-band fall
+       three cycles later is rejected.
+     - high
+     - Each machine reports its first rising and first falling hit with its own
+       index (``hit_valid`` 8 bits, ``hit_index`` 24). The top reloads each
+       direction's counter from its own flag.
+     - tile bench ``test=machines``, top bench ``test=qualify``
+   * - R2
+     - A hit at band sample 0 crosses in the previous reconstruction word; a
+       timestamp of {cycle, j} is 32 samples late, and an offset over 28 reaches
+       a word that is not held.
+     - high
+     - ``trig_time`` is 32 x cycle plus a signed position, as a 48-bit sum. The
+       offset is limited to 28, whole cycles go into the programmed delay, and
+       the coarse fallback moves by the offset too.
+     - top bench ``test=refine``
+   * - R3
+     - Seven ranks for five logic groups leave the stage into the hit register
+       with an encoder and wire, about 200 ps against the 533 ps that every
+       stage must reach.
+     - high
+     - Six ranks and five stages, with the first-hit encoding in the stage
+       before the hit register. A stage is the set of paths into one rank.
+     - stage script on the placed tile, then on the routed tile
+   * - R4
+     - After reset with valid samples from the first cycle, unreset history and
+       levels between the thresholds make ``hit_valid`` and ``trig_valid``
+       unknown. Configuration behind write-enabled clock gates never resets.
+     - high
+     - Synchronous reset of history, level states, counters and valid bits.
+       Configuration clock gates are enabled by a write or by reset.
+     - four-state runs of both benches, ``test=reset`` runs reading every
+       register after reset
+   * - R5
+     - Level A moves while the signal steps across it; the result depends on the
+       cycle the write lands, and old widths persist for up to 8,192 cycles.
+     - medium
+     - The tile enable holds states and counters cleared, arming clears the
+       qualifier counters, and the specification states when outputs are exact.
+     - tile bench ``test=reconfig``, top bench ``test=reconfig``
+   * - R6
+     - ``recon_valid`` low under a hit window still gives a refined position
+       from data that is not valid.
+     - medium
+     - A 128-entry flop delay of ``recon_valid`` read at the same offset; the
+       coarse position stands when a used word is not valid.
+     - top bench ``test=gaps``
+   * - R7
+     - The SRAM clock lead of 40 ps at SS shrinks to about 23 ps at FF against
+       55 ps of hold, leaving about -25 ps on 2,112 SRAM inputs that no budget
+       held.
+     - medium
+     - Two delay cells an SRAM input are budgeted in the top's cells and area,
+       and the strip beside the SRAM pins stays open for them.
+     - FF hold at the SRAM pins in the top's first routed run
+   * - R8
+     - The top's 52% was taken over an area that left out channels of 10 um,
+       SRAM gaps and keep-outs, so the real figure was 13.6%.
+     - medium
+     - Channels of 5.85 um and SRAM gaps of 0.5 um carry hard blockages, and the
+       top's free area excludes them.
+     - utilization script on the top floorplan, floorplan check in CI
+   * - R9
+     - Tiles on the die's west edge leave no row for the buffers that every
+       switching port needs.
+     - high
+     - A column of rows about 3 um wide west of the tiles, and the tile's
+       ``scan_en`` on its east edge.
+     - sign-off electrical check at the top, floorplan check of pin sides
+   * - S1
+     - A pulse already in progress when a tile is enabled is measured from the
+       enable, so a 90,000-sample pulse reports a glitch under a 40,000 limit.
+     - high
+     - Level states are unknown after reset and while disabled; the first
+       decision sets the state without an event, and widths are valid only from
+       a real event.
+     - tile bench ``test=enable``
+   * - S2
+     - One refine level a channel refines only one direction of window and edge
+       hits.
+     - medium
+     - Separate rising and falling refine levels, selected by the hit's
+       direction.
+     - top bench ``test=refine``
+   * - S3
+     - The direction of glitch and runt hits was undefined, so a positive glitch
+       reported as rising is searched for a rising crossing at its falling end.
+     - medium
+     - The direction of every hit is the direction of the level change at the
+       reported sample.
+     - tile bench ``test=machines``
+   * - S4
+     - A core reset while ``reg_ack`` is high and ``reg_req`` still held drops
+       ``reg_ack`` early and repeats the completed write after the reset.
+     - high
+     - The ``reg_clk`` side latches completion and read data, withdraws its
+       request and holds ``reg_ack`` until ``reg_req`` falls.
+     - top bench ``test=resets``
+   * - S5
+     - The zero of ``trig_time`` moves by one cycle between resets, because the
+       reset is released through a synchronizer.
+     - medium
+     - A ``time_clear`` input timed to ``clk`` marks cycle 0.
+     - top bench ``test=timestamp``
+
+Checked and sound: register-port resets mid-handshake, the delay range 2 to 128
+over alternating banks, the 16-cycle qualification counter, port budgets
+against the mean clock arrival, clock insertion of about 460 ps, the latency
+of 6 cycles in the tile and 13 in the block, cell counts under their ceilings,
+and the routing tracks for the reconstruction buses over the SRAM column.
+
+Static drop at the top over the SRAM column was estimated at 1.8 to 2.1%
+against its 2% share. It could not be shown to fail, and the first top grid is
+judged against it.

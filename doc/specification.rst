@@ -1,0 +1,545 @@
+Trigger block specification
+===========================
+
+The trigger block is the whole digital trigger of a four-channel acquisition
+ASIC. Each channel is split into a low and a high frequency band, and each band
+arrives as eight 8-bit two's-complement samples per cycle of the 1.125 GHz core
+clock (18 GS/s after 2:1 decimation). Eight identical tiles filter each band,
+compare it with two programmable levels and run four trigger machines on it.
+The top pairs the two bands of a channel, refines each hit on the channel's full
+reconstruction (32 samples per cycle) and issues one 48-bit timestamp per
+channel per cycle.
+
+The block is a hard macro on ASAP7 with two levels. ``trig_tile`` is hardened
+once and placed eight times. ``trig_top`` holds the eight tiles, eight SRAMs of
+64 x 256 bits and the top's own logic. Ports and registers are listed in the
+interface description (doc/interface.rst), which this document does not repeat.
+
+Conventions
+-----------
+
+Tile ``t`` (instance ``u_tile<t>``) serves channel ``c = t/2`` and band
+``t%2`` (0 low, 1 high). Sample 0 of a word is the oldest and occupies bits 7:0,
+sample ``k`` occupies bits ``8k+7:8k``. All samples, thresholds and levels are
+signed two's-complement numbers. A cycle with ``band_valid`` high is a valid
+cycle. Cycle numbers count cycles of ``clk`` at the block's pins.
+
+Tile
+----
+
+The tile is a pipeline of six register ranks, running west to east in the order
+of its floorplan. Band samples present at the tile's pins in cycle ``n`` give
+hits at its pins in cycle ``n+6``, whatever the data and the configuration. This
+coarse latency of 6 cycles is fixed.
+
+Polyphase filter
+~~~~~~~~~~~~~~~~
+
+Let ``x[0..7]`` be the samples of a valid cycle and ``x[-1], x[-2], ...`` the
+samples of earlier valid cycles, most recent first, so that ``x[-1]`` is sample
+7 of the previous valid cycle. Output ``p`` (0 to 7) of the cycle is
+
+.. code-block:: text
+
+   f[p] = sum over k = 0 .. TAPS-1 of  c[p][k] * x[p-k]
+
+``TAPS`` is the parameter of the tile (6 in this design, 4 to 8 accepted). Each
+of the ``8 x TAPS`` coefficients is a sum of up to three signed powers of two,
+as in canonical signed-digit arithmetic (Physical Design Exploration of
+Wire-Friendly Domain-Specific Processors for the Ångström Era, section II.2).
+Term ``u`` (0 to 2) of a coefficient has an enable ``e``, a sign ``s`` and a
+3-bit shift ``h``:
+
+.. code-block:: text
+
+   c = sum over u of  e_u * (-1)^s_u * 2^h_u
+
+The adjacency rule of canonical signed-digit words is not enforced. Any three
+terms are accepted, two terms with one shift included.
+
+``f[p]`` is computed modulo 2^14 and read as a signed 14-bit number. The sum is
+exact for every input when the coefficients of each phase satisfy
+``sum over k of |c[p][k]| <= 63``, because ``128 x 63 = 8064`` fits in 14 bits.
+Coefficient sets beyond that bound are accepted and wrap the same way in the
+block and in the reference model.
+
+The history holds the last ``TAPS-1`` samples of the previous valid cycle. It
+advances only in valid cycles and is cleared to zero by reset. It is not
+affected by the tile's enable bit.
+
+Scaling
+~~~~~~~
+
+Each sum is shifted right by ``r`` (``SCALE``, 0 to 7), rounded half up and
+saturated to 8 bits:
+
+.. code-block:: text
+
+   v = f                                  when r = 0
+   v = floor((f + 2^(r-1)) / 2^r)         when r > 0 (computed without wrap)
+   y = min(max(v, -128), 127)
+
+Levels and hysteresis
+~~~~~~~~~~~~~~~~~~~~~
+
+Level A and level B each have an upper threshold ``U`` and a lower threshold
+``D``. For each filtered sample ``y[k]`` a level makes a decision:
+
+* high, when ``y[k] >= U``;
+* low, when ``y[k] < D`` and not high;
+* none, otherwise.
+
+A level's state is unknown, low or high. After sample ``k`` it is the last
+decision among samples 0 to ``k`` of the cycle, or the state at the end of the
+previous valid cycle if there is none. Reset and a disabled tile hold both
+states unknown.
+
+A rising event of a level at sample ``k`` is a high decision while the state
+before ``k`` is low. A falling event is a low decision while the state before
+``k`` is high. The first decision after unknown sets the state and is not an
+event, so a pulse already in progress when the tile is enabled is never
+measured.
+
+Width counters
+~~~~~~~~~~~~~~
+
+Each level has a 16-bit width counter ``W`` with a valid flag. At an event of
+the level at sample ``k``, ``W`` becomes 1 and valid becomes 1. At every other
+sample of a valid cycle, ``W`` becomes ``min(W+1, 65535)``. Reset and a disabled
+tile clear the valid flag. ``W`` before an event is therefore the number of
+samples for which the level held its previous state, counted from the event
+that began it, and it is only valid when that state began with a real event.
+
+The machines below use ``S_A``, ``S_B`` (states before sample ``k``),
+``W_A``, ``W_B`` and their valid flags (values before sample ``k``), and the
+events at sample ``k``.
+
+Machines
+~~~~~~~~
+
+Four machines run on the filtered samples. Each reports rising and falling
+hits, and the direction of a hit is the direction of the level change at the
+sample that reports it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - machine
+     - rising hit at sample ``k``
+     - falling hit at sample ``k``
+   * - 0 edge
+     - rising event of A
+     - falling event of A
+   * - 1 window
+     - rising event of A while inside
+     - falling event of B while inside
+   * - 2 glitch
+     - rising event of A, ``W_A`` valid and ``W_A`` qualifies against
+       ``GLITCH_LIMIT`` (a negative pulse ends)
+     - falling event of A, ``W_A`` valid and ``W_A`` qualifies against
+       ``GLITCH_LIMIT`` (a positive pulse ends)
+   * - 3 runt
+     - rising event of A, the negative runt flag set and ``W_A`` valid and
+       qualifying against ``RUNT_LIMIT``
+     - falling event of B, the positive runt flag set and ``W_B`` valid and
+       qualifying against ``RUNT_LIMIT``
+
+Inside means ``S_A`` is low and ``S_B`` is high. A width qualifies against a
+limit ``L`` when ``W < L`` with the machine's mode bit at 0, and when
+``W >= L`` with it at 1 (``MODE`` bit 0 for glitch, bit 1 for runt).
+
+The positive runt flag is set by a rising event of B and cleared by any high
+decision of A and by any falling event of B. The negative runt flag is set by a
+falling event of A and cleared by any low decision of B and by any rising event
+of A. Where one sample both sets and clears a flag, clearing wins. A hit at
+sample ``k`` uses the flags before ``k``. Reset and a disabled tile clear both
+flags.
+
+Hit report
+~~~~~~~~~~
+
+For each machine ``m`` and direction ``d`` (0 rising, 1 falling), bit
+``2m+d`` of ``hit_valid`` is high when the cycle holds at least one such hit,
+and bits ``3(2m+d)+2 : 3(2m+d)`` of ``hit_index`` give the sample number of the
+first. A cycle can report a rising and a falling hit of the same machine. The
+index is zero where the valid bit is low. A cycle that is not valid, or that
+entered while the tile was disabled, reports no hit.
+
+Enable
+~~~~~~
+
+``CTRL`` bit 0 enables the tile. While it is 0 the level states are unknown,
+the width counters invalid, the runt flags clear and no hit is reported. The
+filter and the history keep running. Outputs after enabling depend only on the
+configuration and on the samples that follow, provided ``band_valid`` is low
+from 8 cycles before the enabling write reaches the tile until it has taken
+effect. The block's bench keeps ``band_valid`` low from 8 cycles before the
+write is requested until 4 cycles after it is acknowledged.
+
+Configuration registers should be written while the tile is disabled. A write
+to an enabled tile takes effect within 4 cycles of reaching it, and the hits of
+those cycles are not defined.
+
+Reset
+~~~~~
+
+The tile's ``rst_n`` is synchronous and driven by a register of the top. Reset
+clears the history to zero, the level states to unknown, the width counters,
+the runt flags, every pipeline valid bit and every configuration register. The
+other data registers have no reset, and no hit output is unknown after reset.
+Configuration registers are clocked through clock gates enabled by their write
+strobe or by reset, so that reset reaches them. A configuration request in a
+cycle in which ``rst_n`` is low is ignored and gives no response.
+
+Configuration port
+~~~~~~~~~~~~~~~~~~
+
+A request is a one-cycle pulse of ``cfg_req`` with ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata``. Each request in cycle ``n`` gives a one-cycle
+pulse of ``cfg_rvalid`` in cycle ``n+3``, with the register's value on
+``cfg_rdata`` for a read and zero for a write. Requests may come in every cycle
+and are answered in order. A read in the cycle after a write to the same
+address returns the written value. ``cfg_rdata`` is zero whenever
+``cfg_rvalid`` is low.
+
+Pipeline and stages
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - rank
+     - contents and the logic of the stage into it
+   * - 1
+     - capture of ``band_valid`` and ``band_data``, each bit in as many copies as
+       its loads need
+   * - 2
+     - the signed shifted terms of every tap and the first carry-save levels
+   * - 3
+     - the rest of the carry-save tree and the 14-bit adder
+   * - 4
+     - scaling and the four threshold comparisons of each sample
+   * - 5
+     - the level prefix, events, widths and the first half of the machines
+   * - 6
+     - the rest of the machines and the first-hit encoding, into the hit
+       register at the east edge
+
+A stage is the set of register-to-register paths that end at one rank. The
+registers that carry a value from one cycle to the next (history, level states,
+width counters, runt flags) belong to the stage whose logic they feed, and are
+not a stage of their own. On the routed tile the worst path of each of the five
+stages into ranks 2 to 6 is at least 60% of the period (533 ps) with no
+negative slack. No flop drives more than 16 loads, counted through buffers and
+inverters, clock, scan and reset nets aside.
+
+Top
+---
+
+Hit path
+~~~~~~~~
+
+Each tile's hits are registered beside its east edge (cycle ``n+7`` for band
+samples that entered in cycle ``n``). The qualification of channel ``c`` uses
+the hits of its low-band tile ``2c`` for the machine selected by
+``SELECT[c]``, and the edge hits of its high-band tile ``2c+1``.
+
+For each direction the channel keeps a 4-bit counter. In every cycle it loads
+15 when the high band reports an edge of that direction, else counts down to 0.
+A low-band edge hit of that direction passes when the high band reports an edge
+of the same direction in the same cycle or the counter is not zero, that is,
+when the high band had such an edge in the same cycle or in one of the 15
+before it. Hits of the window, glitch and runt machines pass as they are.
+
+Where both directions pass in one cycle, the one with the lower index triggers,
+and the rising one on a tie. While ``ARM[c]`` is 0 the channel issues no
+trigger and both counters are held at 0. Triggers after an arming write are as
+the reference model gives them for band samples that enter 16 or more cycles
+after ``reg_ack`` rises for that write.
+
+Reconstruction store
+~~~~~~~~~~~~~~~~~~~~
+
+The reconstruction word of each channel (32 samples, sample 0 in bits 7:0) is
+written every cycle into a delay line of 128 words in two SRAMs of 64 x 256
+bits, even cycles into bank 0 and odd cycles into bank 1. In each cycle the
+bank that is not written is read, so no SRAM writes and reads in one cycle. The
+read trails the write by an odd number of words, which always falls in the
+idle bank, and one optional register stage makes the delay even. The store runs
+continuously, whatever the hits, the arm bits and ``recon_valid``.
+``recon_valid`` has no place in the SRAM word and goes through a 128-entry
+delay in flops, read at the same offset.
+
+The programmed delay ``D`` (``DELAY[c]``, values 2 to 128, values below 2 taken
+as 2 and above 128 as 128) sets which words meet a hit. A hit from band samples
+that entered in cycle ``n`` is refined with the reconstruction words that
+entered in cycles ``n + 7 - D`` (the current word ``W0``) and ``n + 6 - D``
+(the previous word ``W1``), with their ``recon_valid`` bits ``v0`` and ``v1``.
+Reset clears the ``recon_valid`` delay, so a word that was not written since
+the end of reset counts as not valid, whatever the SRAM holds.
+
+Refinement
+~~~~~~~~~~
+
+Band sample ``i`` stands at full-rate sample ``4i``. Full-rate position ``q``
+is sample ``q`` of ``W0`` for ``q >= 0`` and sample ``q+32`` of ``W1`` for
+``q < 0``. With the offset ``o`` (``OFFSET[c]``, 0 to 28, larger values taken
+as 28), a trigger at band sample ``i`` searches positions ``a = 4i-4-o`` to
+``b = 4i-o``. A rising crossing at ``j`` (``a < j <= b``) has
+``S[j-1] < LR <= S[j]``, and a falling crossing has ``S[j-1] >= LF > S[j]``,
+with ``LR`` and ``LF`` the channel's rising and falling refine levels. The
+search uses the trigger's direction, and the first crossing (smallest ``j``)
+gives the position. The word ``W1`` is used when ``a < 0``, and ``W0`` when
+``b >= 0``. The position is ``4i - o`` when there is no crossing or a word that
+is used is not valid.
+
+Timestamp
+~~~~~~~~~
+
+``trig_time`` is the full-rate sample number of the position:
+
+.. code-block:: text
+
+   trig_time = (32 x n + position) mod 2^48
+
+where ``n`` is the number of the cycle in which the band samples entered the
+block. Band samples that enter in the cycle in which ``time_clear`` is high at
+the block's pins are cycle 0, and the count goes on from there. Samples that
+entered before that cycle keep the numbering they had. After a core reset and before the first
+``time_clear``, cycle 0 is the first cycle in which the core is out of reset,
+which the reset synchronizer leaves uncertain by one cycle. A system that needs
+a defined zero pulses ``time_clear``. Each channel keeps its own copy of the
+cycle count, and ``time_clear`` and reset clear all four together.
+
+``trig_valid[c]`` and ``trig_time[48c+47:48c]`` for band samples that entered in
+cycle ``n`` appear in cycle ``n+13``. ``trig_time`` is zero when
+``trig_valid`` is low. The trigger latency of 13 cycles is fixed.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a four-phase handshake on ``reg_clk``. ``reg_req`` rises
+with ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable, ``reg_ack`` rises
+when the access is done, with ``reg_rdata`` valid for a read, and ``reg_req``
+and then ``reg_ack`` fall. The address, write flag and data are sampled in the
+cycle of ``reg_clk`` in which ``reg_req`` is first seen high.
+
+The ``reg_clk`` side turns the request into a level that crosses to ``clk``
+through a three-flop synchronizer, with the address and data held in
+``reg_clk`` registers. The core performs the access on the configuration bus
+and returns an acknowledge level through a two-flop synchronizer, with the read
+data held in ``clk`` registers while it is high. When the ``reg_clk`` side sees
+the acknowledge it takes the read data, withdraws its request and raises
+``reg_ack``, which then stays high until ``reg_req`` falls. A new request is
+taken only after ``reg_req`` has been low for a cycle and the core's
+acknowledge has fallen.
+
+A core reset alone (``rst_n``) clears the configuration of every tile and
+channel and the core's acknowledge. A request that is pending is performed
+after the core leaves reset and then acknowledged, so it takes effect exactly
+once on the reset configuration. An access that was acknowledged before the
+reset is not repeated. While the core is in reset, and while ``reg_rst_n`` is
+low, no access is acknowledged.
+
+A register-port reset alone (``reg_rst_n``) clears ``reg_ack`` and the pending
+request. An access that the core has already started completes, and its
+acknowledge is discarded. The first request after the reset ends is taken once
+the core's acknowledge has fallen.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+The core side drives a pipelined bus up the top's logic channel to every tile
+and every channel's registers, with one register stage at each tile row. One
+access is in flight at a time, so the bus imposes no ordering beyond the
+register port's.
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - value
+     - limit
+   * - band samples accepted per cycle (block)
+     - 64
+     - 64
+   * - reconstruction samples accepted per cycle (block)
+     - 128
+     - 128
+   * - tile coarse latency, pins to hits
+     - 6 cycles
+     - 10 cycles
+   * - block latency, samples to triggers
+     - 13 cycles
+     - 20 cycles
+
+Reference model and exactness
+-----------------------------
+
+The reference model lives in the testbench (tb/model/) and computes every
+output in every cycle from this document alone. Outputs are exact in every
+cycle after reset, with the two exceptions stated above: the hits of a tile in
+the cycles around a write to it while enabled, and the triggers of a channel up
+to 16 cycles after it is armed. The model is exact after an enabling write
+under the ``band_valid`` gap stated under Enable.
+
+Resets of one clock domain alone
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - clears the core: every tile (history, states, counters, configuration),
+       every channel's registers, qualifier counters, delay line pointers and
+       cycle counters, the hit and trigger pipelines and the core's side of the
+       register port. ``trig_valid`` is low from the second cycle of reset on, and
+       stays low until a channel is armed again. A pending register request is
+       served after the reset.
+   * - ``reg_rst_n``
+     - clears the ``reg_clk`` side of the register port. The core keeps its
+       configuration and keeps triggering.
+
+Both resets are asserted asynchronously and released through a synchronizer
+in their own domain. A reset must last at least 4 cycles of its clock.
+
+Floorplan
+---------
+
+The block is as tall as its column of tiles, with the top's logic and the
+SRAMs in a strip to the east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - figure
+     - derivation
+     - value
+   * - SRAM column
+     - 8 x 46.8 um plus 7 gaps of 0.5 um
+     - 377.9 um
+   * - tile height
+     - 156 rows of 0.27 um, so that 8 tiles and 7 channels of 5.85 um match the
+       SRAM column
+     - 42.12 um
+   * - tile width
+     - cell area after scan at 58% over the tile height, about 3:1
+     - about 125 um
+   * - port buffer column
+     - rows west of the tiles for the band and scan port buffers
+     - about 3 um
+   * - top logic strip
+     - top cell area plus about 4,200 SRAM hold buffers at 52% over the block
+       height
+     - about 12 um
+   * - block
+     - 3 + 125 + 1 + 12 + 33.25 + 1 um by 378 um
+     - about 175 x 378 um
+
+Tile 0 is at the south. Each SRAM stands beside a tile, channel ``c``'s two
+banks beside tiles ``2c`` and ``2c+1``, with its pins facing west into the
+logic strip. The channels between tiles and the gaps between SRAMs carry hard
+placement blockages. The top's utilization is its cell area over the core less
+the tiles, the SRAMs and those blockages. Reconstruction pins run from the
+north end of the east edge, channel 3 first, and reach the strip on M6 over the
+SRAMs. Channels 0 and 1 cross about 150 um south through one register stage.
+Trigger, register, ``time_clear`` and the top's scan pins fill the south half
+of the east edge, with ``clk`` between the two groups.
+
+Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power. The
+tile's grid has M1 and M2 rails and M5 and M6 straps, and its supply pins are
+the M6 straps. The top adds M5 straps over the SRAMs, M7 straps over the whole
+block, and M8 and M9 straps above them. The M9 straps are the block's supply
+pins. For static drop the chip's bumps are 16 um pads on a 50 um grid for each
+rail. Of the 3% drop allowed per rail, 1% is the tile's share and 2% the top's,
+because the drops add.
+
+Clock
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - plan
+     - limit
+   * - insertion from the block's ``clk`` to the tile pins
+     - 160 ps
+     -
+   * - insertion inside a tile
+     - 300 ps
+     - 350 ps
+   * - insertion from the block's ``clk``
+     - 460 ps
+     - 595 ps
+   * - skew within a tile
+     -
+     - 80 ps
+   * - skew across the block
+     -
+     - 100 ps
+
+The top drives a balanced trunk from the east pin to the middle of the logic
+strip, then north and south in matched halves to the eight tile clock pins.
+The top's registers and the SRAMs hang on leaves tuned to the tiles' inner
+arrival. The SRAM clock pins are scheduled about 40 ps ahead of the top's
+registers at SS, which the read tolerates because its clock-to-output of
+218 ps is far inside the period. At FF that lead shrinks to about 23 ps against
+the SRAM inputs' hold of 55 ps (50 ps with the 10% derate of a typical-only
+view), so each SRAM input needs about two delay cells. Scan shift uses the same
+trees.
+
+Test
+----
+
+Scan flops replace every register but the flops of the reset synchronizers,
+which have asynchronous resets. Each tile has its own chains, the top has
+chains for ``clk`` and one for ``reg_clk``, and no chain is longer than 300
+flops or ends on a synchronizer's first stage. Clock gates are ``ICGx1`` cells
+behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``. In
+``shift`` mode ``rst_n`` and ``reg_rst_n`` are held inactive and ``scan_en``
+high. The tile's chain count is the register count at the first synthesis
+divided by 270, rounded up.
+
+Timing budgets
+--------------
+
+Port budgets of the block are the specification's limits
+(signoff/trig_top.limits.toml). The tile's own budgets follow from the top's
+floorplan: its band inputs come from a port buffer a few micrometres away and
+its other ports face registers of the top in the adjacent strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - tile ports
+     - input delay
+     - output delay
+   * - ``band_valid``, ``band_data``
+     - 450 ps
+     -
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``rst_n``
+     - 400 ps
+     -
+   * - ``hit_valid``, ``hit_index``, ``cfg_rvalid``, ``cfg_rdata``
+     -
+     - 400 ps
+   * - every port in ``shift``
+     - 3 ns
+     - 3 ns
+
+``time_clear`` comes from the acquisition controller beside the trigger
+outputs, and its input delay is taken as 445 ps, the triggers' budget on the
+same interface.

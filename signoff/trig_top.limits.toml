@@ -1,0 +1,85 @@
+# trig_top: eight trig_tile instances, eight SRAMs and the top logic
+kind = "block"
+kit = "asap7"
+
+# planned size of the top's own logic 17,000 cells; the ceiling is twice that
+cells = 34000
+
+[limits]
+# the block's 3% static drop, shared as 1% in the tile and 2% in the top
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_64x256 = 5.0
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.8889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# band samples, west edge, from the decimators
+[[timing.port]]
+name = ["band_valid", "band_data"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+
+# full reconstruction, upper east edge, from the acquisition DSP
+[[timing.port]]
+name = ["recon_valid", "recon_data"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+# triggers, lower east edge, to the acquisition controller
+[[timing.port]]
+name = ["trig_valid", "trig_time"]
+modes = ["func"]
+output_ns = [0.0, 0.445]
+
+# register port, lower east edge, on reg_clk
+[[timing.port]]
+name = ["reg_req", "reg_write", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# every port in scan shift, against the 100 MHz shift clocks
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# drivers and loads in every mode, clocks included
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[goal]]
+figure = "bench_band_samples_per_cycle"
+min = 64
+
+[[goal]]
+figure = "bench_recon_samples_per_cycle"
+min = 128
+
+[[goal]]
+figure = "bench_trigger_latency_cycles"
+max = 20
