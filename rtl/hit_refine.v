@@ -1,0 +1,210 @@
+module hit_refine (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         out_rst_n,
+
+    input  wire         hit_valid,
+    input  wire         hit_falling,
+    input  wire [2:0]   hit_index,
+
+    input  wire         word_valid,
+    input  wire [255:0] word,
+
+    input  wire         arm,
+    input  wire [7:0]   delay,
+    input  wire [4:0]   offset,
+    input  wire [15:0]  refine,
+    input  wire         time_clear,
+
+    output wire         trig_valid,
+    output wire [47:0]  trig_time
+);
+
+    // levels of each sample as the word leaves the bank
+    wire signed [7:0] level_rise = refine[7:0];
+    wire signed [7:0] level_fall = refine[15:8];
+    wire [31:0]       above_rise;
+    wire [31:0]       below_fall;
+
+    genvar s;
+    generate
+        for (s = 0; s < 32; s = s + 1) begin : g_sample
+            wire signed [7:0] sample = word[8*s +: 8];
+            assign above_rise[s] = (sample >= level_rise);
+            assign below_fall[s] = (sample < level_fall);
+        end
+    endgenerate
+
+    // odd delays take one word more
+    wire odd_delay = delay[0] & (delay[7:1] != 7'd0) & ~delay[7];
+
+    // the late and previous words are held inverted, to save an inverter after each flop
+    reg [63:0] late_levels_n;
+    reg [63:0] current_levels;
+    reg [63:0] previous_levels_n;
+    reg        late_valid;
+    reg        current_valid;
+    reg        previous_valid;
+
+    always @(posedge clk) begin
+        late_levels_n <= ~{below_fall, above_rise};
+        current_levels <= odd_delay ? ~late_levels_n : {below_fall, above_rise};
+        previous_levels_n <= ~current_levels;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            late_valid <= 1'b0;
+            current_valid <= 1'b0;
+            previous_valid <= 1'b0;
+        end else begin
+            late_valid <= word_valid;
+            current_valid <= odd_delay ? late_valid : word_valid;
+            previous_valid <= current_valid;
+        end
+    end
+
+    // wait for the words
+    reg       wait_valid;
+    reg       wait_falling;
+    reg [2:0] wait_index;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            wait_valid <= 1'b0;
+        else
+            wait_valid <= hit_valid;
+    end
+
+    always @(posedge clk) begin
+        wait_falling <= hit_falling;
+        wait_index <= hit_index;
+    end
+
+    // window start, as a sample of {current, previous}
+    wire [4:0] offset_clipped = (offset > 5'd28) ? 5'd28 : offset;
+    wire [5:0] window_base = {1'b0, wait_index, 2'b00} + (6'd28 - {1'b0, offset_clipped});
+
+    reg       search_valid;
+    reg       search_falling;
+    reg [5:0] search_base;
+    reg       search_current;
+    reg       search_previous;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            search_valid <= 1'b0;
+        else
+            search_valid <= wait_valid;
+    end
+
+    always @(posedge clk) begin
+        search_falling <= wait_falling;
+        search_base <= window_base;
+        search_current <= (window_base >= 6'd28);
+        search_previous <= (window_base < 6'd32);
+    end
+
+    // window levels, first to the nearest eight samples
+    wire [63:0] rise_levels = {current_levels[31:0], ~previous_levels_n[31:0]};
+    wire [63:0] fall_levels = {current_levels[63:32], ~previous_levels_n[63:32]};
+    wire [63:0] levels = search_falling ? fall_levels : rise_levels;
+    wire [63:0] levels_coarse = levels >> {search_base[5:3], 3'b000};
+    wire        words_valid = (~search_current | current_valid) & (~search_previous | previous_valid);
+
+    reg        pick_valid;
+    reg [10:0] pick_levels;
+    reg [5:0]  pick_base;
+    reg        pick_words_valid;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            pick_valid <= 1'b0;
+        else
+            pick_valid <= search_valid;
+    end
+
+    always @(posedge clk) begin
+        pick_levels <= levels_coarse[10:0];
+        pick_base <= search_base;
+        pick_words_valid <= words_valid;
+    end
+
+    // then to the window start and the three samples after it
+    wire [10:0] levels_fine = pick_levels >> pick_base[2:0];
+    wire [3:0]  pick_window = levels_fine[3:0];
+
+    // first crossing
+    // a crossing at the last sample of the window gives the coarse position, and only
+    // the first three are searched
+    wire [2:0] crossing = ~pick_window[2:0] & pick_window[3:1];
+    reg  [5:0] position_step;
+
+    always @(*) begin
+        if (!pick_words_valid)
+            position_step = 6'd36;
+        else if (crossing[0])
+            position_step = 6'd33;
+        else if (crossing[1])
+            position_step = 6'd34;
+        else if (crossing[2])
+            position_step = 6'd35;
+        else
+            position_step = 6'd36;
+    end
+
+    // base less 31 to 28, modulo 64
+    wire [5:0] position = pick_base + position_step;
+
+    reg       place_valid;
+    reg [5:0] place_position;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            place_valid <= 1'b0;
+        else
+            place_valid <= pick_valid;
+    end
+
+    always @(posedge clk) begin
+        place_position <= position;
+    end
+
+    // cycle count of the samples now in the place stage, and the count one less
+    reg [42:0] cycle_count;
+    reg [42:0] cycle_before;
+
+    // reset starts the count at -12, so that the first samples after reset are cycle 0
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cycle_count <= 43'h7FF_FFFF_FFF4;
+            cycle_before <= 43'h7FF_FFFF_FFF3;
+        end else if (time_clear) begin
+            cycle_count <= 43'd0;
+            cycle_before <= 43'h7FF_FFFF_FFFF;
+        end else begin
+            cycle_count <= cycle_count + 43'd1;
+            cycle_before <= cycle_count;
+        end
+    end
+
+    // timestamp
+    // arm gates the output too, for disarming to act in the next cycle
+    // the output registers take the reset straight from the synchronizer, one cycle ahead
+    // of the row registers, to hold trig_valid low from the second cycle of reset
+    wire        issue = out_rst_n & arm & place_valid;
+    wire [42:0] time_high = place_position[5] ? cycle_before : cycle_count;
+
+    // held inverted, for the flops to drive the ports without an inverter
+    reg        trig_valid_n;
+    reg [47:0] trig_time_n;
+
+    always @(posedge clk) begin
+        trig_valid_n <= ~issue;
+        trig_time_n <= issue ? ~{time_high, place_position[4:0]} : {48{1'b1}};
+    end
+
+    assign trig_valid = ~trig_valid_n;
+    assign trig_time = ~trig_time_n;
+
+endmodule

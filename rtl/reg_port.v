@@ -1,0 +1,122 @@
+module reg_port (
+    input  wire        reg_clk,
+    input  wire        port_rst_n,
+    input  wire        reg_req,
+    input  wire        reg_write,
+    input  wire [15:0] reg_addr,
+    input  wire [15:0] reg_wdata,
+    output wire        reg_ack,
+    output wire [31:0] reg_rdata,
+
+    input  wire        clk,
+    input  wire        rst_n,
+    output wire        access_start,
+    output reg         access_write,
+    output reg  [15:0] access_addr,
+    output reg  [15:0] access_wdata,
+    input  wire        access_done,
+    input  wire [31:0] access_rdata
+);
+
+    // register port side
+    // the outputs are held inverted, for the flops to drive the ports without an inverter
+    reg         request;
+    reg         reg_ack_n;
+    reg  [31:0] reg_rdata_n;
+    reg  [31:0] read_hold;
+    wire        done_seen;
+
+    assign reg_ack = ~reg_ack_n;
+    assign reg_rdata = ~reg_rdata_n;
+
+    wire take = reg_req & ~request & ~reg_ack & ~done_seen;
+    wire finish = request & done_seen;
+
+    always @(posedge reg_clk) begin
+        if (!port_rst_n)
+            request <= 1'b0;
+        else if (take)
+            request <= 1'b1;
+        else if (finish)
+            request <= 1'b0;
+    end
+
+    always @(posedge reg_clk) begin
+        if (take) begin
+            access_write <= reg_write;
+            access_addr <= reg_addr;
+            access_wdata <= reg_wdata;
+        end
+    end
+
+    always @(posedge reg_clk) begin
+        if (!port_rst_n)
+            reg_ack_n <= 1'b1;
+        else if (finish)
+            reg_ack_n <= 1'b0;
+        else if (!reg_req)
+            reg_ack_n <= 1'b1;
+    end
+
+    always @(posedge reg_clk) begin
+        if (!port_rst_n)
+            reg_rdata_n <= {32{1'b1}};
+        else if (finish)
+            reg_rdata_n <= ~read_hold;
+        else if (!reg_req)
+            reg_rdata_n <= {32{1'b1}};
+    end
+
+    // core side
+    reg  busy;
+    reg  done;
+    wire request_seen;
+
+    // the port reset clears the request level at once, without a reg_clk edge, and the
+    // core never takes a request from before that reset
+    wire request_level = request & port_rst_n;
+
+    sync_cell #(
+        .STAGES (3)
+    ) u_request_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (request_level),
+        .q     (request_seen)
+    );
+
+    assign access_start = request_seen & ~busy & ~done;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            busy <= 1'b0;
+        else if (access_start)
+            busy <= 1'b1;
+        else if (access_done)
+            busy <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            done <= 1'b0;
+        else if (access_done)
+            done <= 1'b1;
+        else if (!request_seen)
+            done <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (access_done)
+            read_hold <= access_rdata;
+    end
+
+    sync_cell #(
+        .STAGES (2)
+    ) u_done_sync (
+        .clk   (reg_clk),
+        .rst_n (port_rst_n),
+        .d     (done),
+        .q     (done_seen)
+    );
+
+endmodule
