@@ -1,0 +1,134 @@
+LEVEL ?= trig_tile
+LEVELS := trig_tile trig_top
+STAGES := synth floorplan gplace place
+
+FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+include flow/$(LEVEL)/config.mk
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+
+BUILD_DIR := build/$(LEVEL)
+ORFS_WORK := $(CURDIR)/$(BUILD_DIR)/orfs
+RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+
+# sources, from the design description once there is one; files not yet written are left out
+DESIGN_JSON := designs/$(LEVEL).json
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES := $(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+endif
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(ORFS_WORK) $(ORFS_TOOL_ARGS) \
+       -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# what a stage reads: the level's settings, wherever they were given, and the files that they name
+CONFIG_VARIABLES := $(shell sed -n 's/^export *\([A-Z0-9_]*\).*/\1/p' flow/$(LEVEL)/config.mk)
+CONFIG_FILES = $(sort $(wildcard $(filter %.tcl %.sdc %.mk,$(foreach name,$(CONFIG_VARIABLES),$($(name))))))
+LAYOUT_SCRIPTS = flow/$(LEVEL)/config.mk tools/tools.mk $(sort $(wildcard flow/$(LEVEL)/*.tcl flow/common/*.tcl) $(CONFIG_FILES))
+SYNTH_SETTINGS = DESIGN_NAME SYNTH_VT SYNTH_DONT_USE SYNTH_PARAMETERS SYNTH_EFFORT SYNTH_VERSION
+LAYOUT_SETTINGS = $(CONFIG_VARIABLES) PNR_VERSION FLOW_HOME
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE $(STAGES) image clean clean-all
+
+$(STAGES): %: $(BUILD_DIR)/%.odb
+
+# per level, as tile-place or top-floorplan
+define level_target
+.PHONY: $(1)-$(2)
+$(1)-$(2):
+	$$(MAKE) --no-print-directory $(2) LEVEL=$(3)
+endef
+$(foreach target,$(STAGES) image clean,$(eval $(call level_target,tile,$(target),trig_tile)))
+$(foreach target,$(STAGES) image clean,$(eval $(call level_target,top,$(target),trig_top)))
+
+image: $(BUILD_DIR)/place.png
+
+# A stage runs again when its key changes: the hash of what its inputs hold and of its settings.
+# The key file is rewritten only then, so make sees its date move only on a change of content.
+define stage_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(foreach name,$(2),$(name)=$($(name));)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL) $(basename $(@F)): inputs changed"; fi
+endef
+
+# database to DEF
+define write_def
+	ODB_FILE=$(BUILD_DIR)/$(1).odb DEF_FILE=$(BUILD_DIR)/$(1).def $(pnr_script) flow/common/write_def.tcl \
+	    > $(BUILD_DIR)/$(1).def.log 2>&1
+endef
+
+# inputs of a stage put back where the stock flow looks for them
+define restore
+	@mkdir -p $(RESULTS)
+	cp $(BUILD_DIR)/$(1).odb $(RESULTS)/$(2).odb
+	cp $(BUILD_DIR)/$(1).sdc $(RESULTS)/$(2).sdc
+endef
+
+# synthesis
+$(BUILD_DIR)/synth.key: FORCE
+	$(call stage_key,$(RTL_FILES) $(LEVEL_SDC) $(SYNTH_SCRIPT_FILE) $(SYNTH_MACRO_LIBS) $(SYNTH_MACRO_LEFS),$(SYNTH_SETTINGS))
+
+$(BUILD_DIR)/synth.odb: $(BUILD_DIR)/synth.key
+	@mkdir -p $(RESULTS)
+	@echo "$(LEVEL) synthesis of $(words $(RTL_FILES)) files"
+	@start=$$(date +%s); \
+	SYNTH_DIR=$(BUILD_DIR) SYNTH_SDC=$(LEVEL_SDC) SYNTH_FILES='$(RTL_FILES)' $(synthesize) \
+	    > $(BUILD_DIR)/synth.log 2>&1 || { tail -30 $(BUILD_DIR)/synth.log; exit 1; }; \
+	echo "$(LEVEL) synthesis took $$(( $$(date +%s) - start )) s"
+	@cat $(BUILD_DIR)/synth_cells.txt
+	cp $(BUILD_DIR)/synth.v $(RESULTS)/1_2_yosys.v
+	cp $(LEVEL_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	cp $(RESULTS)/1_synth.odb $@
+	cp $(RESULTS)/1_synth.sdc $(BUILD_DIR)/synth.sdc
+	$(call write_def,synth)
+
+# floorplan, pins, scan flops and power grid
+$(BUILD_DIR)/floorplan.key: $(BUILD_DIR)/synth.odb FORCE
+	$(call stage_key,$(BUILD_DIR)/synth.v $(BUILD_DIR)/synth.sdc $(LAYOUT_SCRIPTS) $(MODE_SDC_FILES),$(LAYOUT_SETTINGS))
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.key | $(BUILD_DIR)/synth.odb
+	$(call restore,synth,1_synth)
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $@
+	cp $(RESULTS)/2_floorplan.sdc $(BUILD_DIR)/floorplan.sdc
+	$(call write_def,floorplan)
+
+# global placement, scan chains and the checks of the setup
+$(BUILD_DIR)/gplace.key: $(BUILD_DIR)/floorplan.odb FORCE
+	$(call stage_key,$(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/floorplan.sdc $(LAYOUT_SCRIPTS) $(MODE_SDC_FILES),$(LAYOUT_SETTINGS))
+
+$(BUILD_DIR)/gplace.odb: $(BUILD_DIR)/gplace.key | $(BUILD_DIR)/floorplan.odb
+	$(call restore,floorplan,2_floorplan)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $@
+	cp $(RESULTS)/2_floorplan.sdc $(BUILD_DIR)/gplace.sdc
+	$(call write_def,gplace)
+
+# repair and detailed placement
+$(BUILD_DIR)/place.key: $(BUILD_DIR)/gplace.odb FORCE
+	$(call stage_key,$(BUILD_DIR)/gplace.odb $(BUILD_DIR)/gplace.sdc $(LAYOUT_SCRIPTS) $(MODE_SDC_FILES),$(LAYOUT_SETTINGS))
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.key | $(BUILD_DIR)/gplace.odb
+	$(call restore,gplace,3_3_place_gp)
+	cp $(BUILD_DIR)/gplace.sdc $(RESULTS)/2_floorplan.sdc
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(RESULTS)/3_place.odb $@
+	cp $(RESULTS)/3_place.sdc $(BUILD_DIR)/place.sdc
+	$(call write_def,place)
+
+$(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
+
+# picture of a stage, as build/trig_tile/place.png
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def
+	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -threads $(NUM_CORES) flow/common/image.tcl > $@.log 2>&1
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+clean-all:
+	rm -rf $(addprefix build/,$(LEVELS))
