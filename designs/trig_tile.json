@@ -37,7 +37,18 @@
     "data": [],
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=gaps",
+      "+test=sums",
+      "+test=scaling",
+      "+test=widths",
+      "+test=machines",
+      "+test=reconfig",
+      "+test=config",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,69 @@
+Runs
+====
+
+Every run that reached a stage is listed, at SS unless noted. Timing is setup
+WNS and TNS in ps, hold is the worst hold slack in ps, and area is the
+standard-cell area in um2. A dash marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 10 9 9 8 9 8 13
+
+   * - run
+     - level
+     - stage
+     - commit
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - 001
+     - trig_tile
+     - synthesis, TAPS 6 to 8
+     - before f0e8060
+     - met
+     - 0
+     - -
+     - -
+     - -
+     - 2,610 to 3,321
+   * - 002
+     - trig_top
+     - synthesis
+     - before f0e8060
+     - met
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - 003
+     - trig_tile
+     - detailed placement
+     - before f0e8060
+     - -67.2
+     - -1,172.8
+     - -
+     - -
+     - -
+     - 3,534
+   * - 004
+     - trig_tile
+     - detailed placement
+     - f0e8060
+     - -19.6
+     - -72.6
+     - -
+     - -
+     - -
+     - 3,367 (synthesis)
+
+Records
+-------
+
+.. toctree::
+
+   001_tile_size
+   003_tile_adder
