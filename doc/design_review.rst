@@ -76,7 +76,7 @@ of the plan later added cases S1 to S5.
      - The top's 52% was taken over an area that left out channels of 10 um,
        SRAM gaps and keep-outs, so the real figure was 13.6%.
      - medium
-     - Channels of 5.85 um and SRAM gaps of 0.5 um carry hard blockages, and the
+     - Channels of 5.40 um and SRAM gaps of 0.72 um carry hard blockages, and the
        top's free area excludes them.
      - utilization script on the top floorplan, floorplan check in CI
    * - R9

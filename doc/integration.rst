@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The trigger block is delivered as a hard macro ``trig_top`` of about
-175 x 378 um on ASAP7, with the decimators on its west edge, the acquisition
+196 x 380 um on ASAP7, with the decimators on its west edge, the acquisition
 DSP on the upper east edge and the acquisition controller on the lower east
 edge. Its ports and registers are described in the interface description
 (doc/interface.rst).

@@ -43,7 +43,8 @@ samples of earlier valid cycles, most recent first, so that ``x[-1]`` is sample
 
    f[p] = sum over k = 0 .. TAPS-1 of  c[p][k] * x[p-k]
 
-``TAPS`` is the parameter of the tile (6 in this design, 4 to 8 accepted). Each
+``TAPS`` is the parameter of the tile, 4 to 8. It is 8 in this design, the
+value that comes nearest the planned 24,000 cells of a tile (runs/). Each
 of the ``8 x TAPS`` coefficients is a sum of up to three signed powers of two,
 as in canonical signed-digit arithmetic (Physical Design Exploration of
 Wire-Friendly Domain-Specific Processors for the Ångström Era, section II.2).
@@ -418,6 +419,10 @@ Floorplan
 The block is as tall as its column of tiles, with the top's logic and the
 SRAMs in a strip to the east.
 
+Tiles and SRAMs stand on a common grid of 2.16 um, the least common multiple
+of the 0.27 um row and the 0.048 um M4 pitch, so that macros sit on rows and
+their pins on tracks.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 45 25
@@ -425,26 +430,43 @@ SRAMs in a strip to the east.
    * - figure
      - derivation
      - value
-   * - SRAM column
-     - 8 x 46.8 um plus 7 gaps of 0.5 um
-     - 377.9 um
+   * - pitch of both columns
+     - 46.8 um of SRAM and a 0.5 um gap, rounded up to the 2.16 um grid
+     - 47.52 um
+   * - SRAM gap
+     - 47.52 - 46.8 um
+     - 0.72 um
    * - tile height
-     - 156 rows of 0.27 um, so that 8 tiles and 7 channels of 5.85 um match the
-       SRAM column
+     - 156 rows of 0.27 um
      - 42.12 um
+   * - tile channel
+     - 47.52 - 42.12 um (20 rows), within the 10 um limit
+     - 5.40 um
    * - tile width
-     - cell area after scan at 58% over the tile height, about 3:1
-     - about 125 um
+     - 3,534 um2 of cells after scan and port buffers at 58% over the tile
+       height, rounded to the site (about 3.5:1)
+     - 145.8 um
+   * - core height
+     - 7 x 47.52 + 46.8 um, rounded up to 1,406 rows
+     - 379.62 um
+   * - top cell area
+     - synthesis, flops at their scan-flop area
+     - 2,711 um2
+   * - SRAM hold buffers
+     - two cells of 0.073 um2 on each of 8 x 264 SRAM inputs
+     - 308 um2
+   * - top free area
+     - (2,711 + 308) um2 at 52%
+     - 5,805 um2
    * - port buffer column
      - rows west of the tiles for the band and scan port buffers
-     - about 3 um
+     - 3.02 um
    * - top logic strip
-     - top cell area plus about 4,200 SRAM hold buffers at 52% over the block
-       height
-     - about 12 um
+     - 5,805 um2 over the core height, less the port column, rounded to sites
+     - 12.31 um
    * - block
-     - 3 + 125 + 1 + 12 + 33.25 + 1 um by 378 um
-     - about 175 x 378 um
+     - 3.02 + 0.54 + 145.8 + 0.54 + 12.31 + 0.54 + 33.26 um by 379.62 um
+     - 196.0 x 379.6 um
 
 Tile 0 is at the south. Each SRAM stands beside a tile, channel ``c``'s two
 banks beside tiles ``2c`` and ``2c+1``, with its pins facing west into the

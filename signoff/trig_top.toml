@@ -30,3 +30,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# time_clear comes from the acquisition controller beside the trigger outputs
+[[timing.port]]
+name = ["time_clear"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+
+# scan ports in the functional mode, against the tightest budget of their edges
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]

@@ -44,10 +44,29 @@ proc check_sdc_matches {sdc_file} {
     return {}
 }
 
-proc check_endpoints {} {
+# Asynchronous inputs carry a set_max_delay and no input delay, so they are no gap.
+proc check_endpoints {{asynchronous {}}} {
     with_output_to_variable text { check_setup -verbose }
-    if {[string trim $text] ne ""} {
-        puts $text
+    set kept {}
+    set missing_inputs 0
+    foreach line [split $text \n] {
+        if {[string match "*input ports missing set_input_delay*" $line]} {
+            set missing_inputs 1
+            continue
+        }
+        if {$missing_inputs && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+            if {$name ni $asynchronous} {
+                lappend kept "input $name has no set_input_delay"
+            }
+            continue
+        }
+        set missing_inputs 0
+        if {[string trim $line] ne ""} {
+            lappend kept $line
+        }
+    }
+    if {[llength $kept]} {
+        puts [join $kept \n]
         return [list "check_setup found gaps in the constraints"]
     }
     return {}
@@ -112,10 +131,10 @@ proc check_supplies {nets} {
 }
 
 # The flow stops here on any gap in the setup, before the time of the later stages is spent.
-proc check_flow_setup {sdc_file supply_nets} {
+proc check_flow_setup {sdc_file supply_nets {asynchronous_inputs {}}} {
     set faults [concat \
         [check_sdc_matches $sdc_file] \
-        [check_endpoints] \
+        [check_endpoints $asynchronous_inputs] \
         [check_macros] \
         [check_supplies $supply_nets]]
     foreach fault [lrange $faults 0 19] {

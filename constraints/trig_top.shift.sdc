@@ -1,0 +1,93 @@
+# shift clocks
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 300 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so its derate is doubled to 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# test control
+# The chains shift only, so scan_en is held high for the whole mode.
+set_case_analysis 1 [get_ports scan_en]
+# Both resets stay released while the chains shift.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports reg_rst_n]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# budgets from the mean register clock
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set port_outside [at_mean_arrival reg_clk]
+
+# band samples, west edge
+set band_inputs [get_ports {band_valid[*] band_data[*]}]
+set_input_delay {*}$core_outside -max 3000 $band_inputs
+set_input_delay {*}$core_outside -min 0 $band_inputs
+
+# full reconstruction, upper east edge
+set recon_inputs [get_ports {recon_valid[*] recon_data[*]}]
+set_input_delay {*}$core_outside -max 3000 $recon_inputs
+set_input_delay {*}$core_outside -min 0 $recon_inputs
+
+# triggers and time base, lower east edge
+set trigger_outputs [get_ports {trig_valid[*] trig_time[*]}]
+set_output_delay {*}$core_outside -max 3000 $trigger_outputs
+set_output_delay {*}$core_outside -min 0 $trigger_outputs
+
+set_input_delay {*}$core_outside -max 3000 [get_ports time_clear]
+set_input_delay {*}$core_outside -min 0 [get_ports time_clear]
+
+# register port, lower east edge
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$port_outside -max 3000 $register_inputs
+set_input_delay {*}$port_outside -min 0 $register_inputs
+
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$port_outside -max 3000 $register_outputs
+set_output_delay {*}$port_outside -min 0 $register_outputs
+
+# register port crossings
+# The request level crosses into clk through a three-flop synchronizer while the
+# address and data registers hold still, so these paths need only settle within
+# one core period and have no hold requirement.
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# The acknowledge level returns through a two-flop synchronizer while the read
+# data registers hold still, so the same one-period bound applies.
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# scan chains
+set port_chain [expr {[llength [get_ports scan_in[*]]] - 1}]
+set clk_scan_in {}
+set clk_scan_out {}
+for {set bit 0} {$bit < $port_chain} {incr bit} {
+    lappend clk_scan_in scan_in\[$bit\]
+    lappend clk_scan_out scan_out\[$bit\]
+}
+
+set_input_delay {*}$core_outside -max 3000 [get_ports $clk_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $clk_scan_in]
+set_output_delay {*}$core_outside -max 3000 [get_ports $clk_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $clk_scan_out]
+
+set_input_delay {*}$port_outside -max 3000 [get_ports scan_in\[$port_chain\]]
+set_input_delay {*}$port_outside -min 0 [get_ports scan_in\[$port_chain\]]
+set_output_delay {*}$port_outside -max 3000 [get_ports scan_out\[$port_chain\]]
+set_output_delay {*}$port_outside -min 0 [get_ports scan_out\[$port_chain\]]
