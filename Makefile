@@ -1,6 +1,6 @@
 LEVEL ?= trig_tile
 LEVELS := trig_tile trig_top
-STAGES := synth floorplan gplace place
+STAGES := synth floorplan gplace place cts groute route final
 
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -31,7 +31,7 @@ SYNTH_SETTINGS = DESIGN_NAME SYNTH_VT SYNTH_DONT_USE SYNTH_PARAMETERS SYNTH_EFFO
 LAYOUT_SETTINGS = $(CONFIG_VARIABLES) PNR_VERSION FLOW_HOME
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE $(STAGES) image clean clean-all
+.PHONY: FORCE $(STAGES) views image clean clean-all
 
 $(STAGES): %: $(BUILD_DIR)/%.odb
 
@@ -41,10 +41,11 @@ define level_target
 $(1)-$(2):
 	$$(MAKE) --no-print-directory $(2) LEVEL=$(3)
 endef
-$(foreach target,$(STAGES) image clean,$(eval $(call level_target,tile,$(target),trig_tile)))
-$(foreach target,$(STAGES) image clean,$(eval $(call level_target,top,$(target),trig_top)))
+$(foreach target,$(STAGES) views image clean,$(eval $(call level_target,tile,$(target),trig_tile)))
+$(foreach target,$(STAGES) views image clean,$(eval $(call level_target,top,$(target),trig_top)))
 
-image: $(BUILD_DIR)/place.png
+IMAGE_STAGE ?= final
+image: $(BUILD_DIR)/$(IMAGE_STAGE).png
 
 # A stage runs again when its key changes: the hash of what its inputs hold and of its settings.
 # The key file is rewritten only then, so make sees its date move only on a change of content.
@@ -60,11 +61,11 @@ define write_def
 	    > $(BUILD_DIR)/$(1).def.log 2>&1
 endef
 
-# inputs of a stage put back where the stock flow looks for them
+# inputs of a stage put back where the stock flow looks for them; the constraints may go by another name
 define restore
 	@mkdir -p $(RESULTS)
 	cp $(BUILD_DIR)/$(1).odb $(RESULTS)/$(2).odb
-	cp $(BUILD_DIR)/$(1).sdc $(RESULTS)/$(2).sdc
+	cp $(BUILD_DIR)/$(1).sdc $(RESULTS)/$(or $(3),$(2)).sdc
 endef
 
 # synthesis
@@ -120,6 +121,74 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.key | $(BUILD_DIR)/gplace.odb
 	cp $(RESULTS)/3_place.sdc $(BUILD_DIR)/place.sdc
 	$(call write_def,place)
 
+# clock tree, then timing repair against the propagated clock
+$(BUILD_DIR)/cts.key: $(BUILD_DIR)/place.odb FORCE
+	$(call stage_key,$(BUILD_DIR)/place.odb $(BUILD_DIR)/place.sdc $(LAYOUT_SCRIPTS) $(MODE_SDC_FILES),$(LAYOUT_SETTINGS))
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.key | $(BUILD_DIR)/place.odb
+	$(call restore,place,3_place)
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+	cp $(RESULTS)/4_cts.sdc $(BUILD_DIR)/cts.sdc
+	$(call write_def,cts)
+
+# global routing and the repair on its wires
+$(BUILD_DIR)/groute.key: $(BUILD_DIR)/cts.odb FORCE
+	$(call stage_key,$(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.sdc $(LAYOUT_SCRIPTS) $(MODE_SDC_FILES),$(LAYOUT_SETTINGS))
+
+$(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.key | $(BUILD_DIR)/cts.odb
+	$(call restore,cts,4_cts)
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+	cp $(RESULTS)/5_1_grt.sdc $(BUILD_DIR)/groute.sdc
+	$(call write_def,groute)
+
+# detailed routing
+$(BUILD_DIR)/route.key: $(BUILD_DIR)/groute.odb FORCE
+	$(call stage_key,$(BUILD_DIR)/groute.odb $(BUILD_DIR)/groute.sdc $(LAYOUT_SCRIPTS) $(MODE_SDC_FILES),$(LAYOUT_SETTINGS))
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.key | $(BUILD_DIR)/groute.odb
+	$(call restore,groute,5_1_grt)
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $@
+	cp $(BUILD_DIR)/groute.sdc $(BUILD_DIR)/route.sdc
+	$(call write_def,route)
+
+# fill, final report with extracted parasitics, and the GDS merged from the final DEF
+$(BUILD_DIR)/final.key: $(BUILD_DIR)/route.odb FORCE
+	$(call stage_key,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.sdc $(LAYOUT_SCRIPTS) $(MODE_SDC_FILES),$(LAYOUT_SETTINGS))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key | $(BUILD_DIR)/route.odb
+	$(call restore,route,5_2_route,5_1_grt)
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	for kind in sdc def gds spef v; do cp $(RESULTS)/6_final.$$kind $(BUILD_DIR)/final.$$kind; done
+	cp $(RESULTS)/6_final.odb $@
+
+$(BUILD_DIR)/final.gds $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb ;
+
+# abstract and timing models, one session a corner, with the corner's libraries of the platform
+VIEW_CORNERS = SS:WC TT:TC FF:BC
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(firstword $(subst :, ,$(corner))).lib)
+
+views: $(VIEWS_DIR)/$(DESIGN_NAME).lef
+
+$(BUILD_DIR)/views.key: $(BUILD_DIR)/final.odb FORCE
+	$(call stage_key,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(LEVEL_SDC) flow/common/views.tcl,$(LAYOUT_SETTINGS))
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(BUILD_DIR)/views.key | $(BUILD_DIR)/final.odb
+	@mkdir -p $(VIEWS_DIR)
+	lef=$(CURDIR)/$@; \
+	for corner in $(VIEW_CORNERS); do \
+	    name=$${corner%:*}; \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$name \
+	        VIEW_CORNER=$$name VIEW_LIBRARIES=$${corner#*:} VIEW_DIR=$(CURDIR)/$(VIEWS_DIR) VIEW_LEF=$$lef \
+	        VIEW_DATABASE=$(CURDIR)/$(BUILD_DIR)/final.odb VIEW_SPEF=$(CURDIR)/$(BUILD_DIR)/final.spef \
+	        > $(VIEWS_DIR)/$$name.log 2>&1 || { tail -20 $(VIEWS_DIR)/$$name.log; exit 1; }; \
+	    lef=; \
+	done
+	@ls $(VIEW_FILES) > /dev/null
+
 $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
 
 # picture of a stage, as build/trig_tile/place.png
@@ -132,3 +201,8 @@ clean:
 
 clean-all:
 	rm -rf $(addprefix build/,$(LEVELS))
+
+include tools/equiv.mk
+include tools/sim.mk
+include ci.mk
+include scripts/checks.mk

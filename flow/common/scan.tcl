@@ -206,7 +206,8 @@ proc buffer_tree {port_name buffer fanout prefix} {
         foreach group $groups {
             set name ${prefix}_${level}_[llength $next]
             set inst [odb::dbInst_create $block $master $name]
-            set branch [odb::dbNet_create $block $name]
+            # A net named as its driver breaks Verilog readers of the written netlist.
+            set branch [odb::dbNet_create $block ${name}_out]
             [$inst findITerm $pin(OUTPUT)] connect $branch
             lappend made $inst $branch
             set x 0

@@ -13,6 +13,13 @@ export NUM_CORES = 4
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 
+# Repairs see setup at SS and hold at FF in one session. Hold is repaired 10 ps past its
+# limit, because timing across the hierarchy reads hold inside a tile a few ps worse.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export HOLD_SLACK_MARGIN = 10
+
 # synthesis
 export SYNTH_VT = $(ASAP7_USE_VT)
 export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*
@@ -41,5 +48,18 @@ export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT = 16
 
 # clock tree
+export PRE_CTS_TCL = flow/trig_tile/clock_setup.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# Skew is held to half the tile's 80 ps, so that the port registers stay within 5% of the period
+# of the mean arrival. The slew aim at SS keeps the clock pins under 60 ps at TT.
+export CTS_MAX_SKEW = 40
+export CTS_MAX_SLEW = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/trig_tile/clock_tree.tcl
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = flow/trig_tile/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = flow/trig_tile/detail_route.tcl
+
+# final
+export POST_FINAL_REPORT_TCL = flow/trig_tile/final_report.tcl
