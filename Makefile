@@ -35,16 +35,17 @@ LAYOUT_SETTINGS = $(CONFIG_VARIABLES) PNR_VERSION FLOW_HOME
 
 $(STAGES): %: $(BUILD_DIR)/%.odb
 
-# per level, as tile-place or top-floorplan
+# per level, as tile-place or top-floorplan; the settings of the default level are not passed on
 define level_target
 .PHONY: $(1)-$(2)
 $(1)-$(2):
-	$$(MAKE) --no-print-directory $(2) LEVEL=$(3)
+	env $(addprefix -u ,$(CONFIG_VARIABLES)) $$(MAKE) --no-print-directory $(2) LEVEL=$(3)
 endef
 $(foreach target,$(STAGES) views image clean,$(eval $(call level_target,tile,$(target),trig_tile)))
 $(foreach target,$(STAGES) views image clean,$(eval $(call level_target,top,$(target),trig_top)))
 
 IMAGE_STAGE ?= final
+DOC_IMAGE_RESOLUTION ?= 0.25
 image: $(BUILD_DIR)/$(IMAGE_STAGE).png
 
 # A stage runs again when its key changes: the hash of what its inputs hold and of its settings.
@@ -195,6 +196,12 @@ $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def
 	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -threads $(NUM_CORES) flow/common/image.tcl > $@.log 2>&1
+
+# small picture of the final layout for the documents, committed
+doc/images/$(LEVEL).png: $(BUILD_DIR)/final.def
+	@mkdir -p $(@D)
+	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(DOC_IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -threads $(NUM_CORES) flow/common/image.tcl > $(BUILD_DIR)/doc_image.log 2>&1
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -77,7 +77,8 @@ module trig_qualifier (
 
     // width counters at the end of the cycle
     reg [15:0] width_a;
-    reg        width_valid_a;
+    // two copies keep each under 16 loads
+    reg  [1:0] width_valid_a;
     reg [15:0] width_b;
     reg        width_valid_b;
 
@@ -122,10 +123,10 @@ module trig_qualifier (
 
     always @(posedge clk) begin
         if (!rst_n || !enable) begin
-            width_valid_a <= 1'b0;
+            width_valid_a <= 2'b00;
             width_valid_b <= 1'b0;
         end else if (decision_valid[0]) begin
-            width_valid_a <= width_valid_a | seen_a[7];
+            width_valid_a <= width_valid_a | {2{seen_a[7]}};
             width_valid_b <= width_valid_b | seen_b[7];
         end
     end
@@ -171,7 +172,7 @@ module trig_qualifier (
             wire runt_below_b;
 
             if (k == 0) begin : first
-                assign valid_a = width_valid_a;
+                assign valid_a = width_valid_a[0];
                 assign valid_b = width_valid_b;
                 assign glitch_below_a = exceeds(glitch_margin_a, 3'd0);
                 assign runt_below_a = exceeds(runt_margin_a, 3'd0);
@@ -180,7 +181,7 @@ module trig_qualifier (
                 wire [2:0] distance_a = SAMPLE - last_event_a[(k-1)*3 +: 3];
                 wire [2:0] distance_b = SAMPLE - last_event_b[(k-1)*3 +: 3];
 
-                assign valid_a = width_valid_a | seen_a[k-1];
+                assign valid_a = width_valid_a[k/4] | seen_a[k-1];
                 assign valid_b = width_valid_b | seen_b[k-1];
                 assign glitch_below_a = seen_a[k-1] ? glitch_short[distance_a] : exceeds(glitch_margin_a, SAMPLE);
                 assign runt_below_a = seen_a[k-1] ? runt_short_a[distance_a] : exceeds(runt_margin_a, SAMPLE);

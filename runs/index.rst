@@ -59,6 +59,26 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
      - -
      - -
      - 3,367 (synthesis)
+   * - 005
+     - trig_tile
+     - detailed placement, both corners repaired
+     - e3bc1f2
+     - +13.2
+     - 0
+     - -
+     - -
+     - -
+     - 3,672
+   * - 006
+     - trig_tile
+     - sign-off
+     - this commit
+     - +21.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 3,702
 
 Records
 -------
@@ -67,3 +87,5 @@ Records
 
    001_tile_size
    003_tile_adder
+   005_checks_on_bad_inputs
+   006_tile_signoff
