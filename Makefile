@@ -213,3 +213,34 @@ include tools/equiv.mk
 include tools/sim.mk
 include ci.mk
 include scripts/checks.mk
+
+# every level from RTL to GDS, then the sign-off command and the own checks
+SIGNOFF_DIR = build/signoff
+.PHONY: signoff handoff
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory final views LEVEL=trig_tile || status=1; \
+	signoff run signoff/trig_tile.toml --out $(SIGNOFF_DIR)/trig_tile || status=1; \
+	$(MAKE) --no-print-directory final views LEVEL=trig_top || status=1; \
+	signoff run signoff/trig_top.toml --out $(SIGNOFF_DIR)/trig_top || status=1; \
+	for level in trig_tile trig_top; do \
+	    $(MAKE) --no-print-directory checks fourstate LEVEL=$$level STAGE=final || status=1; \
+	done; \
+	exit $$status
+
+# views for chip integration
+HANDOFF_DIR = build/handoff
+TOP_BUILD = build/trig_top
+
+handoff:
+	$(MAKE) --no-print-directory final views LEVEL=trig_top
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(TOP_BUILD)/final.gds $(HANDOFF_DIR)/trig_top.gds
+	cp $(TOP_BUILD)/final.v $(HANDOFF_DIR)/trig_top.v
+	cp $(TOP_BUILD)/final.spef $(HANDOFF_DIR)/trig_top.spef
+	cp $(TOP_BUILD)/views/trig_top.lef $(TOP_BUILD)/views/trig_top_SS.lib $(TOP_BUILD)/views/trig_top_FF.lib $(HANDOFF_DIR)/
+	cp constraints/trig_top.func.sdc constraints/trig_top.shift.sdc $(HANDOFF_DIR)/
+	DEF_FILE=$(TOP_BUILD)/final.def OUT_DIR=$(HANDOFF_DIR) EXTRA_LEFS="build/trig_tile/views/trig_tile.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef" \
+	    openroad -exit -no_init -threads $(NUM_CORES) flow/common/pin_order.tcl > $(HANDOFF_DIR)/pin_order.log 2>&1
+	@ls $(HANDOFF_DIR)

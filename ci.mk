@@ -38,7 +38,9 @@ ci-tile-equiv: ci-tile-flow
 ci-tile-early: ci-tile-flow
 	signoff run signoff/trig_tile.toml --early build/trig_tile/gplace.def -j 4 --out $(CI_DIR)/tile_early
 
+# the top is synthesized against the tile's own views, so the tile runs to them first
 ci-top-early:
+	$(MAKE) --no-print-directory final views LEVEL=trig_tile
 	$(MAKE) --no-print-directory synth LEVEL=trig_top
 	signoff run signoff/trig_top.toml --early build/trig_top/synth.v -j 4 --out $(CI_DIR)/top_early
 
