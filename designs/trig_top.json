@@ -60,7 +60,13 @@
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +channels=3 +rounds=2 +reg_phase_ns=7.1013",
+      "+test=registers",
+      "+test=resets",
+      "+test=hits",
+      "+test=refine"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,744 @@
+    // realistic settings: a smoothing filter on the low band, the raw difference on the high band
+    task automatic workload_settings();
+        int selects [4] = '{0, 0, 1, 3};
+        int delays [4] = '{7, 20, 3, 128};
+        int offsets [4] = '{10, 12, 8, 28};
+        for (int c = 0; c < 4; c++) begin
+            smooth_filter(2*c);
+            identity_filter(2*c + 1);
+            if (selects[c] == 3) begin
+                tile_setting[2*c][2] = level(40, 30);
+                tile_setting[2*c][3] = level(-20, -30);
+                tile_setting[2*c][4] = 32'd0;
+                tile_setting[2*c][6] = 32'd160;
+                wave_point_count[c] = 6;
+                wave_points[c][0] = -80;
+                wave_points[c][1] = -50;
+                wave_points[c][2] = 0;
+                wave_points[c][3] = 10;
+                wave_points[c][4] = 60;
+                wave_points[c][5] = 90;
+            end else begin
+                tile_setting[2*c][2] = level(20, -20);
+                tile_setting[2*c][3] = level(-50, -70);
+                tile_setting[2*c][4] = 32'd1;
+                tile_setting[2*c][5] = 32'd40;
+                wave_point_count[c] = 7;
+                wave_points[c][0] = -100;
+                wave_points[c][1] = -60;
+                wave_points[c][2] = -35;
+                wave_points[c][3] = 0;
+                wave_points[c][4] = 35;
+                wave_points[c][5] = 60;
+                wave_points[c][6] = 100;
+            end
+            tile_setting[2*c + 1][2] = level(16, -16);
+            wave_noise[c] = 3;
+            wave_short[c] = 12;
+            wave_long[c] = 160;
+            wave_max_slope[c] = 60;
+            high_gain[c] = 2;
+            channel_setting[c][1] = 32'(selects[c]);
+            channel_setting[c][2] = 32'(delays[c]);
+            channel_setting[c][3] = 32'(offsets[c]);
+            channel_setting[c][4] = (c == 1) ? 32'(level(15, -15)) : 32'(level(0, 0));
+            align_waveform(c);
+        end
+    endtask
+
+    // sustained full rate: every band and reconstruction valid in every cycle
+    task automatic test_workload();
+        int cycles = 12000;
+        longint latency;
+        void'($value$plusargs("cycles=%d", cycles));
+        power_up();
+        workload_settings();
+
+        // channel 0 rests low so that one step gives one trigger
+        rest_word[0] = band_fill(-100);
+        rest_word[1] = band_fill(-30);
+        start_channels(4'hf);
+        pulse_time_clear();
+        wait_cycles(40);
+
+        timeline_reserve(1);
+        timeline[0].mark = 1'b1;
+        put_band(0, 0, band_fill(100));
+        put_band(0, 1, band_samples(100, -30, -30, -30, -30, -30, -30, -30));
+        put_band(1, 0, band_fill(100));
+        play_timeline();
+        wait_cycles(30);
+        if (first_trigger_cycle < 0)
+            fail("the step on channel 0 gave no trigger");
+        latency = first_trigger_cycle - mark_cycle;
+        if (latency > 20)
+            fail($sformatf("trigger latency %0d cycles, limit 20", latency));
+
+        engine_on = 4'hf;
+        wait_cycles(200);
+        rate_on = 1'b1;
+        wait_cycles(cycles);
+        rate_on = 1'b0;
+
+        require_triggers(cycles / 200);
+        $display("FIGURE band_samples_per_cycle %0d", band_sample_count / rate_cycles);
+        $display("FIGURE recon_samples_per_cycle %0d", recon_sample_count / rate_cycles);
+        $display("FIGURE trigger_latency_cycles %0d", latency);
+        finish_run();
+    endtask
+
+    // random settings and traffic, with gaps, clears and reconfiguration under traffic
+    task automatic random_tile(input int t);
+        random_filter(t);
+        random_levels(t);
+    endtask
+
+    task automatic test_random();
+        int rounds = 3;
+        logic [3:0] channels = 4'hf;
+        int c, t, register, action;
+        longint seen [4];
+        logic [31:0] data;
+        void'($value$plusargs("rounds=%d", rounds));
+        void'($value$plusargs("channels=%h", channels));
+        power_up();
+        for (int k = 0; k < 4; k++)
+            if (channels[k]) begin
+                random_tile(2*k);
+                random_tile(2*k + 1);
+                random_channel(k);
+                random_waveform(k);
+                align_waveform(k);
+            end
+        start_channels(channels);
+        pulse_time_clear();
+        band_gap_rate = pick(0, 80);
+        recon_gap_rate = pick(0, 60);
+        clear_rate = 2;
+        engine_on = channels;
+
+        for (int round = 0; round < rounds; round++) begin
+            for (int k = 0; k < 4; k++)
+                seen[k] = triggers[k];
+            wait_cycles(pick(500, 1200));
+
+            // a channel that has gone quiet gets new settings
+            action = pick(0, 9);
+            c = pick(0, 3);
+            while (!channels[c])
+                c = pick(0, 3);
+            for (int k = 0; k < 4; k++)
+                if (channels[k] && triggers[k] - seen[k] < 4) begin
+                    c = k;
+                    action = 0;
+                end
+            case (action)
+                0, 1, 2: begin
+                    // reconfigure a channel with its tiles disabled and the channel disarmed
+                    stop_channels(4'b1 << c);
+                    random_tile(2*c);
+                    random_tile(2*c + 1);
+                    random_channel(c);
+                    random_waveform(c);
+                    align_waveform(c);
+                    start_channels(4'b1 << c);
+                end
+                3, 4: begin
+                    // channel registers written while armed
+                    random_channel(c);
+                    for (register = 1; register < 5; register++)
+                        if (chance(500))
+                            write_channel(c, register, channel_setting[c][register]);
+                    align_waveform(c);
+                end
+                5: begin
+                    // a level written while the tile is enabled, then the channel restarted
+                    t = 2*c + pick(0, 1);
+                    random_levels(t);
+                    write_tile(t, 2, tile_setting[t][2]);
+                    wait_cycles(200);
+                    stop_channels(4'b1 << c);
+                    start_channels(4'b1 << c);
+                end
+                6: begin
+                    // reads anywhere, checked against the model
+                    read_reg(tile_address(pick(0, 7), pick(0, 255)), data);
+                    read_reg(channel_address(pick(0, 3), pick(0, 15)), data);
+                    read_reg(16'h9000 | 16'(pick(0, 15)), data);
+                    read_reg(16'(random32()), data);
+                end
+                7: begin
+                    band_gap_rate = pick(0, 150);
+                    recon_gap_rate = pick(0, 150);
+                end
+                8: begin
+                    // one tile disabled and enabled again while the channel stays armed
+                    t = 2*c + pick(0, 1);
+                    disable_tiles(8'b1 << t);
+                    wait_cycles(pick(10, 300));
+                    enable_tiles(8'b1 << t);
+                end
+                default: begin
+                    // writes that select no register, under traffic
+                    write_reg(tile_address(pick(0, 7), 8'h08 + pick(0, 55)), random32());
+                    write_reg(channel_address(pick(0, 3), pick(5, 15)), random32());
+                    write_reg(16'ha000 | 16'(pick(0, 16'h5fff)), random32());
+                    write_reg({4'(pick(0, 7)), 4'(pick(1, 15)), 8'(pick(0, 6))}, random32());
+                end
+            endcase
+        end
+        wait_cycles(1000);
+
+        // a channel that stayed quiet gets new settings once more
+        for (int k = 0; k < 4; k++)
+            if (channels[k] && triggers[k] < 20) begin
+                stop_channels(4'b1 << k);
+                random_tile(2*k);
+                random_tile(2*k + 1);
+                random_channel(k);
+                random_waveform(k);
+                align_waveform(k);
+                start_channels(4'b1 << k);
+                wait_cycles(800);
+            end
+        for (int k = 0; k < 4; k++)
+            if (channels[k] && triggers[k] < rounds)
+                fail($sformatf("channel %0d: only %0d triggers checked", k, triggers[k]));
+        finish_run();
+    endtask
+
+    // every register: reset values, unique values, read back, then reset again
+    task automatic all_reads();
+        for (int t = 0; t < 8; t++) begin
+            for (int a = 0; a < 8; a++)
+                read_expect(tile_address(t, a), a == 7 ? 32'(TAPS) : tile_written[t][a]);
+            for (int a = 8'h40; a < 8'h80; a++)
+                read_expect(tile_address(t, a), tile_written[t][a]);
+        end
+        for (int c = 0; c < 4; c++)
+            for (int r = 0; r < 5; r++)
+                read_expect(channel_address(c, r), channel_written[c][r]);
+        read_expect(ID_ADDRESS, ID_VALUE);
+    endtask
+
+    // addresses outside the map, or with bits set that must be zero
+    task automatic decode_reads();
+        logic [15:0] addresses [12] = '{16'ha000, 16'hb002, 16'hc040, 16'hf000, 16'hffff,
+                                        16'h0100, 16'h3802, 16'h7f40, 16'h8040, 16'h8800,
+                                        16'h9010, 16'h9100};
+        for (int k = 0; k < 12; k++)
+            read_expect(addresses[k], 32'd0);
+    endtask
+
+    function automatic logic [31:0] unique_value(input logic [15:0] addr);
+        return {addr ^ 16'h5a5a, ~addr};
+    endfunction
+
+    function automatic logic [31:0] tile_field(input int register);
+        if (register >= 8'h40)
+            return (register % 8 < TAPS) ? 32'h7fff : 32'h0;
+        case (register)
+            0: return 32'h1;
+            1: return 32'h7;
+            4: return 32'h3;
+            7: return 32'h0;
+            default: return 32'hffff;
+        endcase
+    endfunction
+
+    function automatic logic [31:0] channel_field(input int register);
+        case (register)
+            0: return 32'h1;
+            1: return 32'h3;
+            2: return 32'hff;
+            3: return 32'h1f;
+            4: return 32'hffff;
+            default: return 32'h0;
+        endcase
+    endfunction
+
+    task automatic test_registers();
+        logic [15:0] addr;
+        logic [31:0] data;
+        power_up();
+
+        // right after reset, with band samples valid since the first cycle
+        all_reads();
+        decode_reads();
+
+        // values of their own: the settings and two phases of coefficients in tile 0, one register
+        // of every other tile, every channel register
+        for (int a = 1; a < 8'h80; a++)
+            if (a < 8 || (a >= 8'h40 && a < 8'h48) || a >= 8'h78) begin
+                addr = tile_address(0, a);
+                write_reg(addr, unique_value(addr));
+                tile_written[0][a] = unique_value(addr) & tile_field(a);
+            end
+        write_reg(tile_address(0, 0), 32'hffff_fffe);
+        for (int t = 1; t < 8; t++) begin
+            addr = tile_address(t, t % 2 ? 1 + t % 6 : 8'h40 + 9*t);
+            write_reg(addr, unique_value(addr));
+            tile_written[t][addr[7:0]] = unique_value(addr) & tile_field(addr[7:0]);
+        end
+        for (int c = 0; c < 4; c++) begin
+            for (int r = 1; r < 5; r++) begin
+                addr = channel_address(c, r);
+                write_reg(addr, unique_value(addr));
+                channel_written[c][r] = unique_value(addr) & channel_field(r);
+            end
+            write_reg(channel_address(c, 0), 32'hffff_fffe);
+        end
+        write_reg(channel_address(1, 9), 32'hffff_ffff);
+        write_reg(tile_address(5, 8'h33), 32'hffff_ffff);
+        write_reg(ID_ADDRESS, 32'h0);
+        write_reg(ID_ADDRESS | 16'd3, 32'hffff_ffff);
+        for (int k = 0; k < 8; k += 3)
+            write_reg({4'(k), 4'(pick(1, 15)), 8'(pick(0, 6))}, 32'hffff_ffff);
+        write_reg(16'h8040, 32'hffff_ffff);
+        write_reg(16'h8801, 32'hffff_ffff);
+        write_reg(16'ha002, 32'hffff_ffff);
+        write_reg(16'hf001, 32'hffff_ffff);
+
+        for (int a = 0; a < 8'h80; a++)
+            if (a < 8 || (a >= 8'h40 && a < 8'h48) || a >= 8'h78)
+                read_expect(tile_address(0, a), a == 7 ? 32'(TAPS) : tile_written[0][a]);
+        for (int t = 1; t < 8; t++) begin
+            read_expect(tile_address(t, 1 + t % 6), tile_written[t][1 + t % 6]);
+            read_expect(tile_address(t, 8'h40 + 9*t), tile_written[t][8'h40 + 9*t]);
+        end
+        for (int c = 0; c < 4; c++)
+            for (int r = 0; r < 6; r++)
+                read_expect(channel_address(c, r), r < 5 ? channel_written[c][r] : 32'd0);
+        read_expect(channel_address(1, 9), 32'd0);
+        read_expect(tile_address(5, 8'h33), 32'd0);
+        read_expect(ID_ADDRESS, ID_VALUE);
+        read_expect(ID_ADDRESS | 16'd3, 32'd0);
+        decode_reads();
+
+        // a read straight after a write of the same register
+        for (int t = 0; t < 8; t += 3) begin
+            write_reg(tile_address(t, 5), 32'(pick(0, 65535)));
+            read_reg(tile_address(t, 5), data);
+        end
+        finish_run();
+    endtask
+
+    // resets of one domain alone, in traffic and in the middle of a handshake
+    task automatic settle_reads();
+        for (int t = 0; t < 8; t += 5) begin
+            read_expect(tile_address(t, 0), tile_written[t][0]);
+            read_expect(tile_address(t, 2), tile_written[t][2]);
+            read_expect(tile_address(t, 8'h41), tile_written[t][8'h41]);
+        end
+        for (int r = 0; r < 5; r++)
+            read_expect(channel_address(r % 4, r), channel_written[r % 4][r]);
+    endtask
+
+    task automatic discard_access();
+        reg_req = 1'b0;
+        access_open = 1'b0;
+        if (!ack_closed) begin
+            ack_closed = 1'b1;
+            close_toggle = ~close_toggle;
+        end
+    endtask
+
+    task automatic test_resets();
+        logic [31:0] data;
+        logic [15:0] addr;
+
+        power_up();
+        settle_reads();
+        workload_settings();
+        start_channels(4'b0011);
+        pulse_time_clear();
+        engine_on = 4'b0011;
+        wait_cycles(800);
+
+        // core reset alone in traffic; channel 0 ends low, so stale history would show below
+        engine_on = 4'b0010;
+        rest_word[0] = band_fill(-100);
+        rest_word[1] = band_fill(-100);
+        wait_cycles(30);
+        core_reset(6);
+        rest_valid = 8'hfc;
+        wait_cycles(4);
+        settle_reads();
+
+        // channel 0 restarts with a filter that looks five samples back, with no band samples
+        // until it is armed, so that its first word meets the cleared history
+        for (int t = 0; t < 2; t++) begin
+            for (int p = 0; p < 8; p++)
+                for (int k = 0; k < 8; k++)
+                    tile_setting[t][8'h40 + 8*p + k] = (k == 5) ? 32'(coefficient::encode(1)) : 32'd0;
+            tile_setting[t][1] = 32'd0;
+        end
+        start_channels(4'b0001);
+        wait_cycles(40);
+        put_band(0, 0, band_samples(100, 100, 100, -100, -100, -100, -100, -100));
+        put_band(0, 1, band_samples(100, 100, 100, -100, -100, -100, -100, -100));
+        play_timeline();
+        rest_valid = 8'hff;
+
+        // triggers before the first time_clear count from the reset
+        engine_on = 4'b0001;
+        wait_cycles(800);
+        pulse_time_clear();
+        wait_cycles(200);
+
+        // a request raised during a core reset waits for its end and is performed once
+        core_reset_assert();
+        wait_cycles(4);
+        request(1'b1, tile_address(3, 2), 32'h0000_1234, 1'b1);
+        repeat (8)
+            @(negedge reg_clk);
+        if (reg_ack !== 1'b0)
+            fail("reg_ack during a core reset");
+        core_reset_release();
+        forget_configuration();
+        await_ack(data);
+        finish_access(1);
+        tile_written[3][2] = 32'h1234;
+        read_expect(tile_address(3, 2), 32'h1234);
+
+        // requests sampled from 15 ns before to 5 ns after the core reset ends
+        for (int k = 0; k < 8; k++) begin
+            core_reset_assert();
+            wait_cycles(5);
+            addr = channel_address(k % 4, 2);
+            fork
+                request(1'b1, addr, 32'(k + 10), 1'b1);
+                begin
+                    @(negedge reg_clk);
+                    #(0.5 + 2.6 * k);
+                    rst_n = 1'b1;
+                end
+            join
+            forget_configuration();
+            await_ack(data);
+            finish_access(0);
+            channel_written[k % 4][2] = 32'(k + 10);
+            read_expect(addr, 32'(k + 10));
+        end
+
+        // core reset while reg_ack is high and reg_req still held: reg_ack stays, nothing repeats
+        for (int k = 0; k < 2; k++) begin
+            addr = (k == 0) ? channel_address(1, 2) : tile_address(6, 5);
+            request(1'b1, addr, 32'h77, 1'b1);
+            await_ack(data);
+            fork
+                finish_access(14);
+                begin
+                    repeat (2)
+                        @(negedge reg_clk);
+                    core_reset(5);
+                end
+            join
+            read_expect(addr, 32'd0);
+        end
+
+        // a core reset asserted just after a request rises, before the core can take it
+        request(1'b1, channel_address(2, 3), 32'd17, 1'b1);
+        #(1.0);
+        rst_n = 1'b0;
+        core_reset_edges = 0;
+        delta_known = 1'b0;
+        wait_cycles(8);
+        core_reset_release();
+        forget_configuration();
+        await_ack(data);
+        finish_access(0);
+        channel_written[2][3] = 32'd17;
+        read_expect(channel_address(2, 3), 32'd17);
+
+        // traffic again on channels 0 and 1
+        workload_settings();
+        start_channels(4'b0011);
+        pulse_time_clear();
+        engine_on = 4'b0011;
+        wait_cycles(600);
+
+        // register-port reset alone in traffic, then a request in its first cycle
+        reg_reset_assert();
+        repeat (6)
+            @(posedge reg_clk);
+        reg_reset_release();
+        read_expect(channel_address(0, 1), channel_written[0][1]);
+        wait_cycles(300);
+
+        // register-port reset during a write that the core has taken: it takes effect once
+        request(1'b1, channel_address(2, 2), 32'd99, 1'b1);
+        repeat (3)
+            @(negedge reg_clk);
+        reg_reset_assert();
+        discard_access();
+        repeat (5)
+            @(posedge reg_clk);
+        reg_reset_release();
+        channel_written[2][2] = 32'd99;
+        read_expect(channel_address(2, 2), 32'd99);
+
+        // register-port reset while reg_ack is high for a read
+        request(1'b0, channel_address(0, 4), 32'd0, 1'b1);
+        await_ack(data);
+        reg_reset_assert();
+        discard_access();
+        repeat (5)
+            @(posedge reg_clk);
+        reg_reset_release();
+        read_expect(channel_address(0, 3), channel_written[0][3]);
+
+        // register-port reset before the edge that would sample a request: never taken
+        request(1'b1, channel_address(2, 2), 32'd55, 1'b0);
+        #(1.0);
+        reg_rst_n = 1'b0;
+        reg_reset_edges = 0;
+        reg_req = 1'b0;
+        access_open = 1'b0;
+        ack_closed = 1'b1;
+        repeat (5)
+            @(posedge reg_clk);
+        reg_reset_release();
+        read_expect(channel_address(2, 2), 32'd99);
+
+        wait_cycles(500);
+        for (int c = 0; c < 2; c++)
+            if (triggers[c] < 20)
+                fail($sformatf("channel %0d: only %0d triggers checked", c, triggers[c]));
+        finish_run();
+    endtask
+
+    // hit cases on the identity filter, word by word
+    function automatic void put_samples(input int at, input int t, input int samples [$]);
+        logic [63:0] word;
+        for (int w = 0; w * 8 < samples.size(); w++) begin
+            for (int k = 0; k < 8; k++)
+                word[8*k +: 8] = 8'(w * 8 + k < samples.size() ? samples[w*8 + k] : samples[samples.size() - 1]);
+            put_band(at + w, t, word);
+        end
+    endfunction
+
+    function automatic void append_run(inout int samples [$], input int value, input int count);
+        repeat (count)
+            samples.push_back(value);
+    endfunction
+
+    task automatic select_machine(input logic [3:0] channels, input int select);
+        for (int c = 0; c < 4; c++)
+            if (channels[c]) begin
+                channel_setting[c][1] = 32'(select);
+                program_channel(c);
+            end
+        wait_cycles(30);
+    endtask
+
+    task automatic test_hits();
+        int samples [$];
+        longint pulse_start;
+        power_up();
+        for (int c = 0; c < 4; c++)
+            directed_setup(c, 0);
+        start_channels(4'hf);
+        pulse_time_clear();
+
+        // the high band rises at 1 and falls at 5 of one cycle; the low band falls three cycles on
+        for (int c = 0; c < 4; c++) begin
+            put_band(5, 2*c + 1, band_samples(-50, 50, 50, 50, 50, -50, -50, -50));
+            put_band(6, 2*c, band_fill(50));
+            put_band(7, 2*c, band_fill(50));
+            put_band(8, 2*c, band_step(50, -50, 2 + c % 2));
+        end
+
+        // an unqualified rise at 2 before a qualified fall at 6 in one low-band cycle
+        for (int c = 0; c < 4; c++) begin
+            for (int k = 20; k < 40; k++)
+                put_band(k, 2*c + 1, band_fill(50));
+            put_band(40, 2*c + 1, band_step(50, -50, 3));
+            put_band(42, 2*c, band_samples(-50, -50, 50, 50, 50, 50, -50, -50));
+        end
+
+        // both directions in one cycle, the lower index wins
+        for (int c = 0; c < 4; c++) begin
+            put_band(60, 2*c + 1, band_samples(-50, 50, -50, -50, -50, -50, -50, -50));
+            put_band(62, 2*c, band_samples(-50, -50, -50, 50, 50, -50, -50, -50));
+            put_band(64, 2*c, band_samples(50, -50, -50, -50, -50, -50, -50, -50));
+            put_band(66, 2*c, band_fill(50));
+            put_band(67, 2*c, band_samples(-50, 50, 50, 50, 50, 50, 50, 50));
+        end
+
+        // the qualification window: 15 cycles pass, 16 do not
+        for (int c = 0; c < 4; c++) begin
+            put_band(100, 2*c + 1, band_fill(50));
+            put_band(115 + c % 2, 2*c, band_fill(50));
+            put_band(200, 2*c + 1, band_step(-50, 50, 4));
+            put_band(214 + c, 2*c, band_step(-50, 50, 2));
+        end
+        play_timeline();
+
+        // channel 3 holds a high level for 8200 cycles, so that its width counter saturates
+        // and the fall at the end is a glitch of 65535 samples
+        select_machine(4'b1000, 2);
+        rest_word[6] = band_fill(50);
+        pulse_start = bench_cycle;
+
+        // meanwhile every machine of channels 0 to 2 sees random words around the levels, with gaps
+        for (int select = 0; select < 4; select++) begin
+            if (select > 0)
+                select_machine(4'b0111, select);
+            for (int t = 0; t < 6; t++) begin
+                samples.delete();
+                for (int k = 0; k < 300; k++) begin
+                    case (pick(0, 7))
+                        0: append_run(samples, pick(-128, 127), pick(1, 3));
+                        1: append_run(samples, pick(15, 25), pick(1, 12));
+                        2: append_run(samples, pick(-25, -15), pick(1, 12));
+                        3: append_run(samples, pick(-85, -55), pick(1, 12));
+                        4: append_run(samples, pick(-95, -81), pick(1, 12));
+                        5: append_run(samples, 50, pick(1, 30));
+                        default: append_run(samples, -50, pick(1, 30));
+                    endcase
+                end
+                put_samples(0, t, samples);
+            end
+            for (int k = 0; k < timeline.size(); k++)
+                if (pick(0, 9) == 0)
+                    timeline[k].band_valid = timeline[k].band_valid & 8'(random32());
+            play_timeline();
+        end
+
+        // glitch widths around each channel's limit, both pulse signs
+        select_machine(4'b0111, 2);
+        for (int c = 0; c < 3; c++) begin
+            samples.delete();
+            append_run(samples, -50, 4);
+            append_run(samples, 50, 20);
+            for (int w = 3 + 3*c; w <= 9 + 3*c; w++) begin
+                append_run(samples, -50, w);
+                append_run(samples, 50, 12 + w);
+                append_run(samples, -50, 30);
+                append_run(samples, 50, w);
+                append_run(samples, -50, 12);
+                append_run(samples, 50, 30);
+            end
+            put_samples(0, 2*c, samples);
+            put_samples(0, 2*c + 1, samples);
+        end
+        play_timeline();
+
+        // runts between level B (-60/-80) and level A (20/-20), and full swings that clear them
+        select_machine(4'b0111, 3);
+        for (int c = 0; c < 3; c++) begin
+            samples.delete();
+            append_run(samples, -90, 20);
+            for (int w = 3 + 2*c; w <= 7 + 2*c; w++) begin
+                append_run(samples, -30, w);
+                append_run(samples, -90, 10);
+                append_run(samples, -30, w);
+                append_run(samples, 10, 3);
+                append_run(samples, -90, 10);
+                append_run(samples, 50, 10);
+                append_run(samples, -30, w);
+                append_run(samples, 50, w + 3);
+                append_run(samples, -90, w);
+                append_run(samples, 50, 10);
+                append_run(samples, -70, w);
+                append_run(samples, -90, 10);
+            end
+            put_samples(0, 2*c, samples);
+            put_samples(0, 2*c + 1, samples);
+        end
+        play_timeline();
+
+        // end of the long pulse on channel 3
+        while (bench_cycle - pulse_start < 8200)
+            @(posedge clk);
+        put_band(0, 6, band_step(50, -50, 5));
+        play_timeline();
+        rest_word[6] = band_fill(-50);
+        wait_cycles(30);
+        for (int c = 0; c < 4; c++)
+            if (triggers[c] < (c == 3 ? 4 : 100))
+                fail($sformatf("channel %0d: only %0d triggers checked", c, triggers[c]));
+        finish_run();
+    endtask
+
+    // refinement: one trigger every three cycles, with its two reconstruction words built around it
+    task automatic refine_round(input int delay_value, input int offset_base, input bit gaps);
+        int delay_acts, offset_acts, first, last, crossing, index, at, kind, level_value;
+        bit falling;
+        int full [64];
+        logic [255:0] previous_word, current_word;
+        bit previous_ok, current_ok;
+        for (int c = 0; c < 4; c++) begin
+            channel_setting[c][2] = 32'(delay_value);
+            channel_setting[c][3] = 32'((offset_base + 9 * c) % 32);
+            channel_setting[c][4] = (c % 2) ? 32'(level(30, -30)) : 32'(level(pick(-10, 10), pick(-10, 10)));
+            program_channel(c);
+        end
+        wait_cycles(40);
+        delay_acts = delay_value < 2 ? 2 : (delay_value > 128 ? 128 : delay_value);
+
+        for (int n = 0; n < 60; n++) begin
+            at = 140 + 3*n;
+            falling = n % 2;
+            index = (n / 2) % 8;
+            for (int c = 0; c < 4; c++) begin
+                offset_acts = int'(channel_setting[c][3]) > 28 ? 28 : int'(channel_setting[c][3]);
+                level_value = falling ? int'($signed(channel_setting[c][4][15:8]))
+                                      : int'($signed(channel_setting[c][4][7:0]));
+                for (int b = 0; b < 2; b++) begin
+                    put_band(at, 2*c + b, falling ? band_step(50, -50, index) : band_step(-50, 50, index));
+                    put_band(at + 1, 2*c + b, band_fill(falling ? -50 : 50));
+                    put_band(at + 2, 2*c + b, band_fill(falling ? -50 : 50));
+                end
+
+                // full-rate samples -32 to 31 around the hit
+                first = 4*index - 4 - offset_acts;
+                last = 4*index - offset_acts;
+                kind = pick(0, 7);
+                case (kind)
+                    0, 1, 2: crossing = pick(first + 1, last);
+                    3: crossing = first;
+                    4: crossing = last + 1;
+                    default: crossing = 99;
+                endcase
+                for (int q = 0; q < 64; q++) begin
+                    if (kind == 5)
+                        full[q] = level_value + pick(-2, 1);
+                    else if (kind == 6)
+                        full[q] = level_value + (falling ? 32 - q : q - 32);
+                    else if (crossing == 99)
+                        full[q] = level_value + (falling ? 15 : -15);
+                    else
+                        full[q] = level_value + (((q - 32 < crossing) ^ falling) ? -12 : 12) + (q % 3 == 0 ? 1 : 0);
+                    full[q] = clamp8(full[q]);
+                end
+                for (int q = 0; q < 32; q++) begin
+                    previous_word[8*q +: 8] = 8'(full[q]);
+                    current_word[8*q +: 8] = 8'(full[q + 32]);
+                end
+                previous_ok = !gaps || pick(0, 4) != 0;
+                current_ok = !gaps || pick(0, 4) != 0;
+                put_recon(at + 6 - delay_acts, c, previous_word, previous_ok);
+                put_recon(at + 7 - delay_acts, c, current_word, current_ok);
+            end
+            if (n == 20)
+                put_clear(at);
+            if (n == 33)
+                put_clear(at + 5);
+        end
+        play_timeline();
+    endtask
+
+    task automatic test_refine();
+        int delays [10] = '{7, 2, 3, 127, 128, 0, 1, 129, 255, 64};
+        power_up();
+        for (int c = 0; c < 4; c++)
+            directed_setup(c, 0);
+        start_channels(4'hf);
+        pulse_time_clear();
+        for (int k = 0; k < 10; k++)
+            refine_round(delays[k], 10 * k, k % 3 == 2);
+        require_triggers(400);
+        finish_run();
+    endtask
