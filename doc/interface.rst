@@ -364,8 +364,9 @@ Requests on one resource
    * - a write to a tile while it is enabled, or to a channel while it is
        armed
      - the write takes effect within 8 core cycles after it reaches the
-       register; hits and triggers in those cycles are not defined, and the
-       rest are as the model gives them
+       register; a tile's hits are then not defined until it is disabled and
+       enabled again, and a channel's triggers until it is disarmed and armed
+       again
    * - a request while ``rst_n`` is asserted
      - not acknowledged during the reset; performed once after the core leaves
        reset, on the reset configuration, and then acknowledged

@@ -179,8 +179,10 @@ effect. The block's bench keeps ``band_valid`` low from 8 cycles before the
 write is requested until 4 cycles after it is acknowledged.
 
 Configuration registers should be written while the tile is disabled. A write
-to an enabled tile takes effect within 4 cycles of reaching it, and the hits of
-those cycles are not defined.
+to an enabled tile takes effect within 4 cycles of reaching it. The state that
+the old settings leave then depends on the cycle in which the write lands, so
+the tile's hits are not defined from the write until the tile is disabled and
+enabled again.
 
 Reset
 ~~~~~
