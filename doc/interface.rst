@@ -365,8 +365,8 @@ Requests on one resource
        armed
      - the write takes effect within 8 core cycles after it reaches the
        register; a tile's hits are then not defined until it is disabled and
-       enabled again, and a channel's triggers until it is disarmed and armed
-       again
+       enabled again, and a channel's triggers are not defined in those 8
+       cycles
    * - a request while ``rst_n`` is asserted
      - not acknowledged during the reset; performed once after the core leaves
        reset, on the reset configuration, and then acknowledged
