@@ -615,6 +615,90 @@ package tile_plan_pkg;
             end
         endfunction
 
+        // the term under test sits in one slot of all coefficients, and the other two slots spell a
+        // common remainder in varied ways. With eight taps a word repeated each cycle gives each phase
+        // the coefficient times the word's total, which level A brackets to one LSB.
+        function void term_case(input int slot, input int shift, input bit negative, input bit wrap);
+            logic [14:0] spare = 15'($urandom);
+            int remainder;
+            int gain;
+            int pairs[$];
+            int totals[$];
+            int total;
+            int value;
+            int left;
+            int pattern[8];
+
+            spare[5*slot +: 5] = 5'd0;
+            remainder = coef_value(spare);
+            gain = remainder + (negative ? -(1 << shift) : (1 << shift));
+
+            // codes 0 to 15 are terms, 16 an idle field
+            for (int code = 0; code < 17 * 17; code++) begin
+                logic [14:0] word = 15'd0;
+                if (code % 17 < 16)
+                    word[4:0] = term(code % 17 % 8, code % 17 >= 8);
+                if (code / 17 < 16)
+                    word[9:5] = term(code / 17 % 8, code / 17 >= 8);
+                if (coef_value(word) == remainder)
+                    pairs.push_back(code);
+            end
+
+            for (int p = 0; p < 8; p++)
+                for (int k = 0; k < TAPS; k++) begin
+                    int code = pairs[$urandom % pairs.size()];
+                    int picks[2] = '{code % 17, code / 17};
+                    int next = 0;
+                    logic [14:0] word = 15'($urandom) & 15'h3def;
+                    word[5*slot +: 5] = term(shift, negative);
+                    for (int u = 0; u < 3; u++)
+                        if (u != slot) begin
+                            if (picks[next] < 16)
+                                word[5*u +: 5] = term(picks[next] % 8, picks[next] >= 8);
+                            next++;
+                        end
+                    write(COEF + 8'(8 * p + k), noisy({17'd0, word}, 'h7fff));
+                end
+
+            // word totals whose product lands inside the levels' range, wrapped or not
+            for (int sum = -1024; sum <= 1016; sum++) begin
+                int product = gain * sum;
+                int wrapped = product & 32'h3fff;
+                if (wrapped >= 8192)
+                    wrapped -= 16384;
+                if (wrapped >= -120 && wrapped <= 120 && (product != wrapped) == wrap)
+                    totals.push_back(sum);
+            end
+            if (totals.size() == 0)
+                totals.push_back(0);
+            total = totals[$urandom % totals.size()];
+
+            foreach (pattern[i])
+                pattern[i] = uniform(-128, 127);
+            left = total;
+            foreach (pattern[i])
+                left -= pattern[i];
+            while (left != 0) begin
+                int i = $urandom % 8;
+                int move = left > 0 ? (127 - pattern[i] < left ? 127 - pattern[i] : left)
+                                    : (-128 - pattern[i] > left ? -128 - pattern[i] : left);
+                pattern[i] += move;
+                left -= move;
+            end
+
+            value = 0;
+            for (int k = 0; k < TAPS; k++)
+                value += gain * pattern[(8 - k) % 8];
+            value = scaled_sample(value, 0);
+
+            for (int offset = 0; offset < 2; offset++) begin
+                setup(0, level(value + offset, value + offset), level(value + 1 - offset, value + 1 - offset),
+                      $urandom % 4, uniform(1, 20), uniform(1, 20));
+                repeat (4)
+                    send_word(pattern);
+            end
+        endfunction
+
         function void test_sums();
             int binary[8] = '{32, 16, 8, 4, 2, 1, 0, 0};
             int negative[8] = '{-32, -16, -8, -4, -2, -1, 0, 0};
@@ -649,6 +733,14 @@ package tile_plan_pkg;
                     extreme[i] = chance(50) ? 127 : -128;
                 sum_case(taps, extreme, episode % 8);
             end
+
+            // every slot, shift and sign of a term in every phase and tap
+            for (int slot = 0; slot < 3; slot++)
+                for (int shift = 0; shift < 8; shift++)
+                    for (int sign = 0; sign < 2; sign++) begin
+                        term_case(slot, shift, sign == 1, 1'b0);
+                        term_case(slot, shift, sign == 1, 1'b1);
+                    end
         endfunction
 
         // every shift, rounding at each step, saturation
