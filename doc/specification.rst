@@ -514,8 +514,10 @@ Clock
      -
      - 100 ps
 
-The top drives a balanced trunk from the east pin to the middle of the logic
-strip, then north and south in matched halves to the eight tile clock pins.
+The routed tile's own tree has a mean insertion of 177 ps at SS and a skew of
+26 ps (runs/, run 006), well inside the plan's 300 ps, and the top balances to
+that figure. The top drives a balanced trunk from the east pin to the middle of
+the logic strip, then north and south in matched halves to the eight tile clock pins.
 The top's registers and the SRAMs hang on leaves tuned to the tiles' inner
 arrival. The SRAM clock pins are scheduled about 40 ps ahead of the top's
 registers at SS, which the read tolerates because its clock-to-output of
