@@ -211,6 +211,7 @@ clean-all:
 
 include tools/equiv.mk
 include tools/sim.mk
+include tools/scan.mk
 include ci.mk
 include scripts/checks.mk
 
@@ -225,7 +226,7 @@ signoff:
 	$(MAKE) --no-print-directory final views LEVEL=trig_top || status=1; \
 	signoff run signoff/trig_top.toml --out $(SIGNOFF_DIR)/trig_top || status=1; \
 	for level in trig_tile trig_top; do \
-	    $(MAKE) --no-print-directory checks fourstate LEVEL=$$level STAGE=final || status=1; \
+	    $(MAKE) --no-print-directory checks fourstate scan-shift LEVEL=$$level STAGE=final || status=1; \
 	done; \
 	exit $$status
 
