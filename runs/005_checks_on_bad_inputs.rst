@@ -46,6 +46,12 @@ The damaged inputs were made by hand in a scratch folder and are not kept.
        review finding R4
      - ``BENCH FAIL cycle 396: response expected rvalid=1 rdata=00000000 got
        rvalid=1 rdata=00000001`` (a register kept its value through reset)
+   * - scan shift
+     - a tile SI pin moved to its flop's D net, a flop removed from a chain, a
+       flop bypassed, a top chain broken
+     - ``FAIL scan shift trig_tile: 767 of 8381 bits wrong, 2509 of 2653 scan
+       flops on chains``, ``0 of 8238 bits wrong, 2652 of 2653 scan flops on
+       chains``, ``FAIL scan shift trig_top: 601 of 108100 bits wrong``
    * - flow setup
      - an SDC naming ``band_dat[*]``, one without the ``scan_out`` delays, a
        grid script that leaves VDD unconnected, an SRAM added outside the core
