@@ -226,8 +226,9 @@ signoff:
 	$(MAKE) --no-print-directory final views LEVEL=trig_top || status=1; \
 	signoff run signoff/trig_top.toml --out $(SIGNOFF_DIR)/trig_top || status=1; \
 	for level in trig_tile trig_top; do \
-	    $(MAKE) --no-print-directory checks fourstate scan-shift LEVEL=$$level STAGE=final || status=1; \
+	    $(MAKE) --no-print-directory checks fourstate scan-shift check-clock LEVEL=$$level STAGE=final || status=1; \
 	done; \
+	$(MAKE) --no-print-directory check-flat LEVEL=trig_top || status=1; \
 	exit $$status
 
 # views for chip integration
@@ -245,3 +246,4 @@ handoff:
 	DEF_FILE=$(TOP_BUILD)/final.def OUT_DIR=$(HANDOFF_DIR) EXTRA_LEFS="build/trig_tile/views/trig_tile.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef" \
 	    openroad -exit -no_init -threads $(NUM_CORES) flow/common/pin_order.tcl > $(HANDOFF_DIR)/pin_order.log 2>&1
 	@ls $(HANDOFF_DIR)
+include scripts/flat.mk

@@ -1,0 +1,78 @@
+FLAT_DIR = build/flat/$(LEVEL)
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+FLAT_SDC_DIR ?= constraints
+FLAT_TOOL ?= sta
+FLAT_PART = trig_tile
+FLAT_PART_CLOCK = clk
+FLAT_CLOCK = clk
+NLDM_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+# clock limits
+INSERTION_LIMIT_trig_top = 595
+SKEW_LIMIT_trig_top = 100
+INSERTION_LIMIT_trig_tile = 350
+SKEW_LIMIT_trig_tile = 80
+PART_INSERTION_LIMIT = $(INSERTION_LIMIT_trig_tile)
+PART_SKEW_LIMIT = $(SKEW_LIMIT_trig_tile)
+
+# A level's routed netlist and parasitics: sign-off's export and extraction, unless the routed
+# database is newer than they are.
+level_file = $(shell if [ -f build/signoff/$(1)/$(2) ] && ! [ build/$(1)/final.odb -nt build/signoff/$(1)/$(2) ]; \
+                     then echo build/signoff/$(1)/$(2); else echo build/$(1)/$(3); fi)
+flat_netlists = $(call level_file,$(LEVEL),layout/final.v,final.v) \
+                $(if $(filter trig_top,$(LEVEL)),$(call level_file,$(FLAT_PART),layout/final.v,final.v))
+flat_spef = $(call level_file,$(LEVEL),parasitics/$(1).spef,final.spef)
+flat_part_spef = $(if $(filter trig_top,$(LEVEL)),$(call level_file,$(FLAT_PART),parasitics/$(1).spef,final.spef))
+
+# Liberty of a corner, every threshold the levels use, and the SRAM's typical view at the top.
+# The sequential files are read from run-time copies in which a clock gate held open still passes
+# the rising edge, as sign-off reads them. The kit's condition on that arc disables it in OpenSTA.
+FLAT_VTS = LVT RVT SLVT
+flat_sequential = $(foreach vt,$(FLAT_VTS),build/flat/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+FLAT_KINDS = AO:211120 INVBUF:220122 OA:211120 SIMPLE:211120
+flat_libraries = $(foreach vt,$(FLAT_VTS),$(foreach kind,$(FLAT_KINDS), \
+                     $(NLDM_DIR)/asap7sc7p5t_$(word 1,$(subst :, ,$(kind)))_$(vt)_$(1)_nldm_$(word 2,$(subst :, ,$(kind))).lib.gz)) \
+                 $(call flat_sequential,$(1)) $(if $(filter trig_top,$(LEVEL)),$(NLDM_DIR)/$(SRAM).lib)
+
+build/flat/liberty/%.lib: $(NLDM_DIR)/%.lib
+	@mkdir -p $(@D)
+	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
+
+FLAT_SETTINGS = DESIGN_NAME=$(LEVEL) NETLIST_FILES='$(strip $(flat_netlists))' \
+                PART_CELL=$(if $(filter trig_top,$(LEVEL)),$(FLAT_PART))
+
+# One session a mode and corner, side by side.
+define flat_session
+	MODE=$(1) CORNER=$(2) LIBERTY_FILES='$(strip $(call flat_libraries,$(2)))' \
+	    SPEF_FILE=$(call flat_spef,$(2)) PART_SPEF_FILE=$(call flat_part_spef,$(2)) \
+	    SDC_FILE=$(FLAT_SDC_DIR)/$(LEVEL).$(1).sdc REPORT_FILE=$(FLAT_DIR)/$(3)_$(1)_$(2).rpt $(FLAT_SETTINGS) $(4) \
+	    $(FLAT_TOOL) -no_init -no_splash -threads 1 -exit scripts/$(3).tcl > $(FLAT_DIR)/$(3)_$(1)_$(2).log 2>&1
+endef
+
+# report of a session, or the end of its log when it gave none
+define flat_result
+	if grep -q '^\(PASS\|FAIL\) ' $(FLAT_DIR)/$(1).rpt 2>/dev/null; then \
+	    cat $(FLAT_DIR)/$(1).rpt; grep -q '^PASS ' $(FLAT_DIR)/$(1).rpt || status=1; \
+	else \
+	    tail -5 $(FLAT_DIR)/$(1).log; echo "FAIL $(1) $(LEVEL): no result, see $(FLAT_DIR)/$(1).log"; status=1; \
+	fi
+endef
+
+.PHONY: check-flat check-clock
+
+check-flat: $(call flat_sequential,SS) $(call flat_sequential,FF)
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),( $(call flat_session,$(mode),$(corner),flat_timing) ) & )) wait; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_result,flat_timing_$(mode)_$(corner));)) \
+	exit $$status
+
+check-clock: $(call flat_sequential,SS)
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	$(call flat_session,func,SS,clock_report,CLOCK_NAME=$(FLAT_CLOCK) INSERTION_LIMIT=$(INSERTION_LIMIT_$(LEVEL)) \
+	    SKEW_LIMIT=$(SKEW_LIMIT_$(LEVEL)) PART_CLOCK_PIN=$(FLAT_PART_CLOCK) PART_INSERTION_LIMIT=$(PART_INSERTION_LIMIT) \
+	    PART_SKEW_LIMIT=$(PART_SKEW_LIMIT)); \
+	$(call flat_result,clock_report_func_SS); \
+	exit $$status
