@@ -52,6 +52,14 @@ The damaged inputs were made by hand in a scratch folder and are not kept.
      - ``FAIL scan shift trig_tile: 767 of 8381 bits wrong, 2509 of 2653 scan
        flops on chains``, ``0 of 8238 bits wrong, 2652 of 2653 scan flops on
        chains``, ``FAIL scan shift trig_top: 601 of 108100 bits wrong``
+   * - flat timing
+     - the tile's period cut to 860 ps, a Liberty file left out
+     - ``FAIL flat_timing trig_tile func SS: setup misses by 7.4 ps on 5
+       endpoints``, ``23974 connected instances have no Liberty cell``
+   * - clock report
+     - the tile's insertion limit lowered to 180 ps, the top's netlist missing
+     - ``insertion of trig_tile 189.3 ps over 180 ps``, ``FAIL clock_report
+       trig_top: build/trig_top/final.v is missing or empty``
    * - flow setup
      - an SDC naming ``band_dat[*]``, one without the ``scan_out`` delays, a
        grid script that leaves VDD unconnected, an SRAM added outside the core
