@@ -45,7 +45,7 @@ $(foreach target,$(STAGES) views image clean,$(eval $(call level_target,tile,$(t
 $(foreach target,$(STAGES) views image clean,$(eval $(call level_target,top,$(target),trig_top)))
 
 IMAGE_STAGE ?= final
-DOC_IMAGE_RESOLUTION ?= 0.25
+DOC_IMAGE_RESOLUTION ?= $(if $(filter trig_top,$(LEVEL)),0.5,0.25)
 image: $(BUILD_DIR)/$(IMAGE_STAGE).png
 
 # A stage runs again when its key changes: the hash of what its inputs hold and of its settings.
@@ -200,8 +200,9 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def
 # small picture of the final layout for the documents, committed
 doc/images/$(LEVEL).png: $(BUILD_DIR)/final.def
 	@mkdir -p $(@D)
-	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(DOC_IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init -threads $(NUM_CORES) flow/common/image.tcl > $(BUILD_DIR)/doc_image.log 2>&1
+	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(DOC_IMAGE_RESOLUTION) IMAGE_LEFS='$(ADDITIONAL_LEFS)' \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) doc/images/layout_picture.tcl \
+	    > $(BUILD_DIR)/doc_image.log 2>&1
 
 clean:
 	rm -rf $(BUILD_DIR)

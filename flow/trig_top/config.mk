@@ -13,11 +13,16 @@ export NUM_CORES = 4
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 
+# Repairs see setup at SS and hold at FF in one session, the macros by their views at each.
+export CORNERS = slow fast
+
 # macros: the placed tile's abstract and the SRAM
 export TILE_VIEWS ?= build/trig_tile/views
 export SRAM = fakeram7_64x256
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/trig_tile.lef $(FLOW_HOME)/platforms/asap7/lef/$(SRAM).lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/trig_tile_SS.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(SRAM).lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/trig_tile_FF.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(SRAM).lib
 
 # synthesis
 export SYNTH_VT = $(ASAP7_USE_VT)
@@ -49,6 +54,8 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.70
 export DONT_BUFFER_PORTS = 1
+# Sign-off's extracted wires read slews up to 8% over the estimates that the repairs go by.
+export SLEW_MARGIN = 15
 export BUFFER_PORTS_ARGS = -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/trig_top/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = flow/trig_top/global_place.tcl
@@ -57,5 +64,26 @@ export SCAN_CHAIN_LIMIT = 300
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT = 16
 
-# final report
+# clock tree
+# The trunk and ladders are built by PRE_CTS_TCL, and the tree builder works below them alone.
+export PRE_CTS_TCL = flow/trig_top/clock_setup.tcl
+export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_LADDER_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_LADDER_STEPS = 8
+export SRAM_CLOCK_LEAD = 40
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/trig_top/clock_tree.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export FASTROUTE_TCL = flow/trig_top/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/trig_top/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = flow/trig_top/detail_route.tcl
+
+# final
+export ADDITIONAL_GDS = $(abspath build/trig_tile/final.gds)
 export PRE_FINAL_REPORT_TCL = flow/trig_top/final_report.tcl
+export POST_FINAL_REPORT_TCL = flow/trig_top/final_timing.tcl

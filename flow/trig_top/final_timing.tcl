@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] ../common/report.tcl]
+
+report_stage final
