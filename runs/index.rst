@@ -72,13 +72,43 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
    * - 006
      - trig_tile
      - sign-off
-     - this commit
+     - e0f61f2
      - +21.5
      - 0
      - +9.0
      - 0
      - 0
      - 3,702
+   * - 007
+     - trig_top
+     - detailed placement
+     - 501c849
+     - +79.5
+     - 0
+     - +33.5
+     - -
+     - -
+     - 3,058
+   * - 008
+     - trig_top
+     - bench, coverage, mutants
+     - 5ef21ff
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 009
+     - trig_top
+     - sign-off checks, run 4
+     - 501c849
+     - +57.3
+     - 0
+     - +4.9
+     - 10
+     - 0
+     - 3,368
 
 Records
 -------
@@ -89,3 +119,6 @@ Records
    003_tile_adder
    005_checks_on_bad_inputs
    006_tile_signoff
+   007_top_floorplan
+   008_top_function
+   009_top_back_end
