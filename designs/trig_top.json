@@ -63,7 +63,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2 +channels=3 +rounds=2 +reg_phase_ns=7.1013",
-      "+test=registers",
+      "+test=registers +reg_period_ns=2.5",
       "+test=resets",
       "+test=hits",
       "+test=refine"

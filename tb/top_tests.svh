@@ -230,10 +230,6 @@
             read_expect(addresses[k], 32'd0);
     endtask
 
-    function automatic logic [31:0] unique_value(input logic [15:0] addr);
-        return {addr ^ 16'h5a5a, ~addr};
-    endfunction
-
     function automatic logic [31:0] tile_field(input int register);
         if (register >= 8'h40)
             return (register % 8 < TAPS) ? 32'h7fff : 32'h0;
@@ -257,37 +253,125 @@
         endcase
     endfunction
 
-    task automatic test_registers();
-        logic [15:0] addr;
-        logic [31:0] data;
-        power_up();
+    task automatic write_own_tile(input int t, input int register, input logic [31:0] value);
+        write_reg(tile_address(t, register), value);
+        tile_written[t][register] = value & tile_field(register);
+        tile_setting[t][register] = tile_written[t][register];
+    endtask
 
-        // right after reset, with band samples valid since the first cycle
-        all_reads();
-        decode_reads();
+    task automatic write_own_channel(input int c, input int register, input logic [31:0] value);
+        write_reg(channel_address(c, register), value);
+        channel_written[c][register] = value & channel_field(register);
+        channel_setting[c][register] = channel_written[c][register];
+    endtask
 
-        // values of their own: the settings and two phases of coefficients in tile 0, one register
-        // of every other tile, every channel register
-        for (int a = 1; a < 8'h80; a++)
-            if (a < 8 || (a >= 8'h40 && a < 8'h48) || a >= 8'h78) begin
-                addr = tile_address(0, a);
-                write_reg(addr, unique_value(addr));
-                tile_written[0][a] = unique_value(addr) & tile_field(a);
-            end
-        write_reg(tile_address(0, 0), 32'hffff_fffe);
-        for (int t = 1; t < 8; t++) begin
-            addr = tile_address(t, t % 2 ? 1 + t % 6 : 8'h40 + 9*t);
-            write_reg(addr, unique_value(addr));
-            tile_written[t][addr[7:0]] = unique_value(addr) & tile_field(addr[7:0]);
+    // coefficient words worth one with two or three terms
+    logic [14:0] unit_words [$];
+    logic [14:0] own_word [8][64];
+    bit          value_taken [logic [15:0]];
+
+    function automatic void find_unit_words();
+        logic [14:0] word;
+        for (int w = 0; w < 32768; w++) begin
+            word = 15'(w);
+            if (coefficient::value(word) == 1 && int'(word[4]) + int'(word[9]) + int'(word[14]) >= 2)
+                unit_words.push_back(word);
         end
+    endfunction
+
+    // sixteen bits that no other register holds and no coefficient of the tiles matches
+    function automatic logic [31:0] own_value();
+        logic [31:0] value;
+        do
+            value = random32();
+        while (value_taken.exists(value[15:0]) || coefficient::value(value[14:0]) == 1);
+        value_taken[value[15:0]] = 1'b1;
+        return value;
+    endfunction
+
+    // unique in its tile and at its address over the tiles. CTRL, SCALE and MODE share their low
+    // address bits with taps 0, 1 and 4, so the last word of those taps differs from them in the
+    // bits they hold.
+    function automatic logic [14:0] own_coefficient(input int t, input int slot, input int scale, input int mode);
+        logic [14:0] word;
+        bit fits;
+        do begin
+            word = unit_words[pick(0, unit_words.size() - 1)];
+            fits = 1'b1;
+            for (int s = 0; s < slot; s++)
+                if (own_word[t][s] == word)
+                    fits = 1'b0;
+            for (int u = 0; u < t; u++)
+                if (own_word[u][slot] == word)
+                    fits = 1'b0;
+            if ((slot == 56 && !word[0]) || (slot == 57 && word[2:0] == 3'(scale)) ||
+                (slot == 60 && word[1:0] == 2'(mode)))
+                fits = 1'b0;
+        end while (!fits);
+        own_word[t][slot] = word;
+        return word;
+    endfunction
+
+    // a value of its own in every register, so that a write that lands elsewhere, is lost, or
+    // reaches a register whose gate stays open shows on read-back. The coefficients leave every
+    // tile with a filter of gain one.
+    task automatic write_every_register();
+        int scale, mode, select;
+        int delays [4];
+        int offsets [4];
+        bit fits;
+        logic [31:0] value;
+
+        if (unit_words.size() == 0)
+            find_unit_words();
+        for (int t = 0; t < 8; t++) begin
+            scale = pick(1, 7);
+            mode = pick(1, 3);
+            write_own_tile(t, 0, random32() & ~32'd1);
+            write_own_tile(t, 1, (random32() & ~32'h7) | 32'(scale));
+            write_own_tile(t, 2, own_value());
+            write_own_tile(t, 3, own_value());
+            write_own_tile(t, 4, (random32() & ~32'h3) | 32'(mode));
+            write_own_tile(t, 5, own_value());
+            write_own_tile(t, 6, own_value());
+            write_own_tile(t, 7, random32());
+            for (int a = 8'h40; a < 8'h80; a++)
+                write_own_tile(t, a, (random32() & 32'hffff_8000) | 32'(own_coefficient(t, a - 8'h40, scale, mode)));
+
+            // last, a write that selects nothing, with the bits that an open gate would take
+            // differing from the narrow registers
+            do
+                value = random32() | 32'd1;
+            while (value[2:0] == 3'(scale) || value[1:0] == 2'(mode));
+            write_reg(tile_address(t, 8'h3f), value);
+        end
+
         for (int c = 0; c < 4; c++) begin
-            for (int r = 1; r < 5; r++) begin
-                addr = channel_address(c, r);
-                write_reg(addr, unique_value(addr));
-                channel_written[c][r] = unique_value(addr) & channel_field(r);
-            end
-            write_reg(channel_address(c, 0), 32'hffff_fffe);
+            select = c % 3 + 1;
+            do begin
+                delays[c] = pick(1, 255);
+                offsets[c] = pick(1, 31);
+                fits = 1'b1;
+                for (int d = 0; d < c; d++)
+                    if (delays[d] == delays[c] || offsets[d] == offsets[c])
+                        fits = 1'b0;
+            end while (!fits);
+
+            // REFINE is written last, so it differs from the narrow registers in their bits
+            do
+                value = own_value();
+            while (!value[0] || value[1:0] == 2'(select) || value[4:0] == 5'(offsets[c]) ||
+                   value[7:0] == 8'(delays[c]));
+            write_own_channel(c, 0, random32() & ~32'd1);
+            write_own_channel(c, 1, (random32() & ~32'h3) | 32'(select));
+            write_own_channel(c, 2, (random32() & ~32'hff) | 32'(delays[c]));
+            write_own_channel(c, 3, (random32() & ~32'h1f) | 32'(offsets[c]));
+            write_own_channel(c, 4, value);
         end
+    endtask
+
+    // writes that select no register, with every bit set
+    task automatic stray_writes();
         write_reg(channel_address(1, 9), 32'hffff_ffff);
         write_reg(tile_address(5, 8'h33), 32'hffff_ffff);
         write_reg(ID_ADDRESS, 32'h0);
@@ -298,21 +382,99 @@
         write_reg(16'h8801, 32'hffff_ffff);
         write_reg(16'ha002, 32'hffff_ffff);
         write_reg(16'hf001, 32'hffff_ffff);
+    endtask
 
-        for (int a = 0; a < 8'h80; a++)
-            if (a < 8 || (a >= 8'h40 && a < 8'h48) || a >= 8'h78)
-                read_expect(tile_address(0, a), a == 7 ? 32'(TAPS) : tile_written[0][a]);
-        for (int t = 1; t < 8; t++) begin
-            read_expect(tile_address(t, 1 + t % 6), tile_written[t][1 + t % 6]);
-            read_expect(tile_address(t, 8'h40 + 9*t), tile_written[t][8'h40 + 9*t]);
+    // eight samples with the given total
+    function automatic logic [63:0] word_with_total(input int total);
+        int samples [8];
+        int left = total;
+        int i, move;
+        logic [63:0] word;
+        for (int k = 0; k < 8; k++) begin
+            samples[k] = pick(-128, 127);
+            left -= samples[k];
         end
+        while (left != 0) begin
+            i = pick(0, 7);
+            move = left > 0 ? (127 - samples[i] < left ? 127 - samples[i] : left)
+                            : (-128 - samples[i] > left ? -128 - samples[i] : left);
+            samples[i] += move;
+            left -= move;
+        end
+        for (int k = 0; k < 8; k++)
+            word[8*k +: 8] = 8'(samples[k]);
+        return word;
+    endfunction
+
+    int sums_level [8];
+
+    task automatic sums_settings();
+        for (int t = 0; t < 8; t++) begin
+            tile_setting[t][1] = 32'd0;
+            tile_setting[t][2] = 32'(level(sums_level[t], sums_level[t]));
+            tile_setting[t][3] = 32'(level(sums_level[t], sums_level[t]));
+            rest_word[t] = band_fill(-128);
+        end
+        rest_valid = 8'hff;
         for (int c = 0; c < 4; c++)
-            for (int r = 0; r < 6; r++)
-                read_expect(channel_address(c, r), r < 5 ? channel_written[c][r] : 32'd0);
-        read_expect(channel_address(1, 9), 32'd0);
-        read_expect(tile_address(5, 8'h33), 32'd0);
-        read_expect(ID_ADDRESS, ID_VALUE);
-        read_expect(ID_ADDRESS | 16'd3, 32'd0);
+            channel_setting[c][1] = 32'd0;
+    endtask
+
+    task automatic sums_round(input int patterns);
+        stop_channels(4'hf);
+        sums_settings();
+        start_channels(4'hf);
+        wait_cycles(40);
+        exact_sums(patterns);
+    endtask
+
+    // With a gain of one and a word repeated, every phase sums the word's eight samples. The band
+    // under test sums exactly to level A, or to one below it, so that an error of one LSB in any
+    // phase gives edges. The other band of the channel toggles in every cycle, so that the high band
+    // keeps the low band's edges qualified, or the low band's edges show the high band's. A word of
+    // 127 or -128 between two patterns keeps every sum on its side of the level.
+    task automatic exact_sums(input int patterns);
+        int at;
+        longint earlier [4];
+        logic [63:0] word;
+        for (int c = 0; c < 4; c++)
+            earlier[c] = triggers[c];
+        for (int band = 0; band < 2; band++)
+            for (int below = 0; below < 2; below++)
+                for (int n = 0; n < patterns; n++) begin
+                    at = 3 * ((2*band + below) * patterns + n);
+                    for (int t = 0; t < 8; t++) begin
+                        if (t % 2 == band) begin
+                            word = word_with_total(sums_level[t] - below);
+                            put_band(at, t, band_fill(below ? -128 : 127));
+                            put_band(at + 1, t, word);
+                            put_band(at + 2, t, word);
+                        end else begin
+                            for (int d = 0; d < 3; d++)
+                                put_band(at + d, t, band_fill((at + d) % 2 ? -128 : 127));
+                        end
+                    end
+                end
+        play_timeline();
+        for (int c = 0; c < 4; c++)
+            if (triggers[c] - earlier[c] < 2)
+                fail($sformatf("channel %0d: only %0d triggers checked in the filter sums", c, triggers[c] - earlier[c]));
+    endtask
+
+    task automatic test_registers();
+        int patterns = 128;
+        int slot;
+        logic [31:0] data;
+        void'($value$plusargs("patterns=%d", patterns));
+        power_up();
+
+        // right after reset, with band samples valid since the first cycle
+        all_reads();
+        decode_reads();
+
+        stray_writes();
+        write_every_register();
+        all_reads();
         decode_reads();
 
         // a read straight after a write of the same register
@@ -320,6 +482,29 @@
             write_reg(tile_address(t, 5), 32'(pick(0, 65535)));
             read_reg(tile_address(t, 5), data);
         end
+
+        // filter sums on the coefficients above. At a level of one the sums below it are zero, where
+        // the carries of the final adder run from the lowest set bit to the top, and at minus one the
+        // sums at the level have every bit set, so that no carry may arise.
+        for (int t = 0; t < 8; t++)
+            sums_level[t] = 1;
+        pulse_time_clear();
+        sums_round(patterns);
+
+        // every tap as -128 + 128 + 1, the terms moving from slot to slot
+        for (int t = 0; t < 8; t++)
+            for (int a = 0; a < 64; a++) begin
+                slot = (t + a / 8 + a % 8) % 3;
+                tile_setting[t][8'h40 + a] = 32'((15'h1f << (5 * slot)) | (15'h17 << (5 * ((slot + 1) % 3))) |
+                                                 (15'h10 << (5 * ((slot + 2) % 3))));
+            end
+        sums_round(patterns);
+        for (int t = 0; t < 8; t++)
+            sums_level[t] = -1;
+        sums_round(patterns);
+        for (int t = 0; t < 8; t++)
+            sums_level[t] = pick(-100, 100);
+        sums_round(patterns);
         finish_run();
     endtask
 

@@ -27,14 +27,16 @@ module trig_top_tb;
 
     initial begin
         void'($value$plusargs("period_ns=%f", period_ns));
-        void'($value$plusargs("reg_phase_ns=%f", reg_phase_ns));
         forever begin
             #(period_ns / 2.0);
             clk = ~clk;
         end
     end
 
+    // the register-heavy run may take reg_clk faster than its 10 ns
     initial begin
+        void'($value$plusargs("reg_period_ns=%f", reg_period_ns));
+        void'($value$plusargs("reg_phase_ns=%f", reg_phase_ns));
         #(reg_phase_ns);
         forever begin
             #(reg_period_ns / 2.0);
