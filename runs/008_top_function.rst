@@ -17,3 +17,26 @@ a trigger. The tile's own bench catches all of these kinds at its level (30 of
 30 after run 006). The answer is a better top test that writes every register
 with a value of its own and reads them all back, and a filter case at LSB
 resolution on every tile.
+
+After that change the mutant check, on the same draw, caught 30 of 30 and 19
+of 20 in control logic (935 s). The one survivor left is a control mutant in
+tile 6 (``rtl/trig_qualifier.v:112``, the update condition of ``width_b``
+stuck at 1), which would need sample gaps on that tile while runt widths are
+measured; it is within the bar of 14 of 20 and is listed here as a known
+weakness of the top's bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - all mutants
+     - control mutants
+     - time
+   * - before
+     - 23 of 30
+     - 18 of 20
+     - 1,430 s
+   * - after
+     - 30 of 30
+     - 19 of 20
+     - 935 s
