@@ -23,7 +23,7 @@ of the plan later added cases S1 to S5.
      - Each machine reports its first rising and first falling hit with its own
        index (``hit_valid`` 8 bits, ``hit_index`` 24). The top reloads each
        direction's counter from its own flag.
-     - tile bench ``test=machines``, top bench ``test=qualify``
+     - tile bench ``test=machines``, top bench ``test=hits``, both passing
    * - R2
      - A hit at band sample 0 crosses in the previous reconstruction word; a
        timestamp of {cycle, j} is 32 samples late, and an offset over 28 reaches
@@ -32,7 +32,7 @@ of the plan later added cases S1 to S5.
      - ``trig_time`` is 32 x cycle plus a signed position, as a 48-bit sum. The
        offset is limited to 28, whole cycles go into the programmed delay, and
        the coarse fallback moves by the offset too.
-     - top bench ``test=refine``
+     - top bench ``test=refine``, passing
    * - R3
      - Seven ranks for five logic groups leave the stage into the hit register
        with an encoder and wire, about 200 ps against the 533 ps that every
@@ -40,7 +40,8 @@ of the plan later added cases S1 to S5.
      - high
      - Six ranks and five stages, with the first-hit encoding in the stage
        before the hit register. A stage is the set of paths into one rank.
-     - stage script on the placed tile, then on the routed tile
+     - stage script on the routed tile: 669 to 803 ps with positive slack
+       (run 006)
    * - R4
      - After reset with valid samples from the first cycle, unreset history and
        levels between the thresholds make ``hit_valid`` and ``trig_valid``
@@ -48,22 +49,23 @@ of the plan later added cases S1 to S5.
      - high
      - Synchronous reset of history, level states, counters and valid bits.
        Configuration clock gates are enabled by a write or by reset.
-     - four-state runs of both benches, ``test=reset`` runs reading every
-       register after reset
+     - four-state runs of both benches, tile ``test=resets`` and top
+       ``test=registers`` reading every register after reset, passing
    * - R5
      - Level A moves while the signal steps across it; the result depends on the
        cycle the write lands, and old widths persist for up to 8,192 cycles.
      - medium
      - The tile enable holds states and counters cleared, arming clears the
        qualifier counters, and the specification states when outputs are exact.
-     - tile bench ``test=reconfig``, top bench ``test=reconfig``
+     - tile bench ``test=reconfig``, top bench ``test=random`` (channels
+       restarted mid-traffic), passing
    * - R6
      - ``recon_valid`` low under a hit window still gives a refined position
        from data that is not valid.
      - medium
      - A 128-entry flop delay of ``recon_valid`` read at the same offset; the
        coarse position stands when a used word is not valid.
-     - top bench ``test=gaps``
+     - top bench ``test=refine`` (invalid words, at i = 0 too), passing
    * - R7
      - The SRAM clock lead of 40 ps at SS shrinks to about 23 ps at FF against
        55 ps of hold, leaving about -25 ps on 2,112 SRAM inputs that no budget
@@ -71,21 +73,25 @@ of the plan later added cases S1 to S5.
      - medium
      - Two delay cells an SRAM input are budgeted in the top's cells and area,
        and the strip beside the SRAM pins stays open for them.
-     - FF hold at the SRAM pins in the top's first routed run
+     - hold at FF on the routed top, +4.9 ps, with 184 hold cells on SRAM
+       inputs, fewer than budgeted because repair buffers were already there
+       (run 009)
    * - R8
      - The top's 52% was taken over an area that left out channels of 10 um,
        SRAM gaps and keep-outs, so the real figure was 13.6%.
      - medium
      - Channels of 5.40 um and SRAM gaps of 0.72 um carry hard blockages, and the
        top's free area excludes them.
-     - utilization script on the top floorplan, floorplan check in CI
+     - utilization script on the top floorplan: 49.5% against 52%, listed as
+       open (run 007)
    * - R9
      - Tiles on the die's west edge leave no row for the buffers that every
        switching port needs.
      - high
      - A column of rows about 3 um wide west of the tiles, and the tile's
        ``scan_en`` on its east edge.
-     - sign-off electrical check at the top, floorplan check of pin sides
+     - sign-off electrical check at the top and floorplan check of pin sides,
+       both passing (run 009)
    * - S1
      - A pulse already in progress when a tile is enabled is measured from the
        enable, so a 90,000-sample pulse reports a glitch under a 40,000 limit.
@@ -93,34 +99,34 @@ of the plan later added cases S1 to S5.
      - Level states are unknown after reset and while disabled; the first
        decision sets the state without an event, and widths are valid only from
        a real event.
-     - tile bench ``test=enable``
+     - tile bench ``test=reconfig``, passing
    * - S2
      - One refine level a channel refines only one direction of window and edge
        hits.
      - medium
      - Separate rising and falling refine levels, selected by the hit's
        direction.
-     - top bench ``test=refine``
+     - top bench ``test=refine``, passing
    * - S3
      - The direction of glitch and runt hits was undefined, so a positive glitch
        reported as rising is searched for a rising crossing at its falling end.
      - medium
      - The direction of every hit is the direction of the level change at the
        reported sample.
-     - tile bench ``test=machines``
+     - tile bench ``test=machines``, passing
    * - S4
      - A core reset while ``reg_ack`` is high and ``reg_req`` still held drops
        ``reg_ack`` early and repeats the completed write after the reset.
      - high
      - The ``reg_clk`` side latches completion and read data, withdraws its
        request and holds ``reg_ack`` until ``reg_req`` falls.
-     - top bench ``test=resets``
+     - top bench ``test=resets``, passing
    * - S5
      - The zero of ``trig_time`` moves by one cycle between resets, because the
        reset is released through a synchronizer.
      - medium
      - A ``time_clear`` input timed to ``clk`` marks cycle 0.
-     - top bench ``test=timestamp``
+     - top bench ``test=refine`` and ``test=random``, passing
 
 Checked and sound: register-port resets mid-handshake, the delay range 2 to 128
 over alternating banks, the 16-cycle qualification counter, port budgets

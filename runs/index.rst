@@ -113,12 +113,10 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
 Records
 -------
 
-.. toctree::
-
-   001_tile_size
-   003_tile_adder
-   005_checks_on_bad_inputs
-   006_tile_signoff
-   007_top_floorplan
-   008_top_function
-   009_top_back_end
+- 001_tile_size.rst
+- 003_tile_adder.rst
+- 005_checks_on_bad_inputs.rst
+- 006_tile_signoff.rst
+- 007_top_floorplan.rst
+- 008_top_function.rst
+- 009_top_back_end.rst
