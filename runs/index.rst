@@ -109,6 +109,16 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
      - 10
      - 0
      - 3,368
+   * - 010
+     - trig_top
+     - whole sign-off
+     - 637b4ff
+     - +57.3
+     - 0
+     - +4.9
+     - 10
+     - 0
+     - 3,368
 
 Records
 -------
@@ -120,3 +130,4 @@ Records
 - 007_top_floorplan.rst
 - 008_top_function.rst
 - 009_top_back_end.rst
+- 010_top_signoff.rst
