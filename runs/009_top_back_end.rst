@@ -61,8 +61,8 @@ clocks pass.
 
 Clock figures of run 4 at SS: mean latency 312.8 ps, skew 38.6 ps among the
 top's registers, SRAMs 30 to 50 ps ahead of them. Across the block, tile
-registers included, the flat clock report gives an insertion of 337 ps at
-most and a skew of 68 ps (limits 595 and 100 ps). Flat timing of the routed
+registers and SRAM clock pins included, the flat clock report gives an
+insertion of 342 ps at most and a skew of 70 ps (limits 595 and 100 ps). Flat timing of the routed
 block gives setup +21.6 ps at SS and hold +10.5 ps at FF in ``func``.
 
 Only 184 of the 2,112 SRAM inputs took a hold cell, not the two a pin that

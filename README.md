@@ -27,8 +27,8 @@ databases.
 | sign-off command | SIGNOFF PASS | PASS (run 006) | PASS (run 010) |
 | setup slack at SS, 888.9 ps | >= 0 | +21.5 ps | +57.3 ps (top), +21.6 ps (flat) |
 | hold slack at FF | >= 0 | +9.0 ps | +4.9 ps (top), +10.5 ps (flat) |
-| clock insertion | 350 ps tile, 595 ps block | 177 ps mean, 189 ps max | 337 ps max |
-| clock skew | 80 ps tile, 100 ps block | 26 ps | 68 ps |
+| clock insertion | 350 ps tile, 595 ps block | 177 ps mean, 189 ps max | 342 ps max |
+| clock skew | 80 ps tile, 100 ps block | 26 ps | 70 ps |
 | static drop per rail | 1% tile, 2% top (3% block) | 0.29% | 1.52% |
 | latency | 10 cycles tile, 20 cycles block | 6 | 13 |
 | throughput | 64 band, 128 reconstruction samples a cycle | 8 | 64 and 128 |
