@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 24,000 cells; the ceiling is twice that
+# twice the planned 24,000 cells, because synthesis settings alone move the count
+# by half; the command allows synthesized cells up to 1.5 times this figure
 cells = 48000
 
 [limits]
@@ -32,3 +33,8 @@ min = 8
 [[goal]]
 figure = "bench_coarse_latency_cycles"
 max = 10
+
+# outline at the specification's 58% starting utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 6200

@@ -2,7 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size of the top's own logic 17,000 cells; the ceiling is twice that
+# twice the planned 17,000 cells of the top's own logic, because synthesis
+# settings alone move the count by half; the command allows synthesized cells
+# up to 1.5 times this figure
 cells = 34000
 
 [limits]
@@ -83,3 +85,9 @@ min = 128
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 20
+
+# block outline: the tile column, and the strip at the specification's 52%
+# starting utilization of the top's free area, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 74400
