@@ -16,7 +16,8 @@ EQUIV_FAULT_DIR = $(EQUIV_DIR)_fault
 EQUIV_CLOCKS = $(shell python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_JSON))
 EQUIV_LIBS = $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
                  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
-                 SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) $(SYNTH_MACRO_LIBS)
+                 SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
+             $(if $(SYNTH_MACRO_LIBS),$(shell realpath -m $(SYNTH_MACRO_LIBS)))
 
 equiv_comma := ,
 equiv_space := $(subst ,, )
