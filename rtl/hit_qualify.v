@@ -7,7 +7,7 @@ module hit_qualify (
     input  wire [1:0]  high_edge,
 
     input  wire        arm,
-    input  wire [1:0]  select,
+    input  wire [3:0]  select,
 
     output reg         trig_valid,
     output reg         trig_falling,
@@ -58,12 +58,14 @@ module hit_qualify (
             fall_window <= fall_window - 4'd1;
     end
 
-    // selected machine
-    wire [1:0] machine_valid = low_valid_q[{select, 1'b0} +: 2];
-    wire [5:0] machine_index = low_index_q[6*select +: 6];
+    // selected machine, from two copies of the select
+    wire [1:0] select_valid = select[1:0];
+    wire [1:0] select_index = select[3:2];
+    wire [1:0] machine_valid = low_valid_q[{select_valid, 1'b0} +: 2];
+    wire [5:0] machine_index = low_index_q[6*select_index +: 6];
     wire [2:0] rise_index = machine_index[2:0];
     wire [2:0] fall_index = machine_index[5:3];
-    wire       edge_machine = (select == 2'd0);
+    wire       edge_machine = (select_valid == 2'd0);
 
     wire rise_pass = machine_valid[0] & (~edge_machine | rise_open);
     wire fall_pass = machine_valid[1] & (~edge_machine | fall_open);

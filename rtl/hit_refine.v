@@ -13,22 +13,23 @@ module hit_refine (
     input  wire         arm,
     input  wire [7:0]   delay,
     input  wire [4:0]   offset,
-    input  wire [15:0]  refine,
-    input  wire         time_clear,
+    input  wire [127:0] refine,
+    input  wire [10:0]  time_clear,
 
     output wire         trig_valid,
     output wire [47:0]  trig_time
 );
 
     // levels of each sample as the word leaves the bank
-    wire signed [7:0] level_rise = refine[7:0];
-    wire signed [7:0] level_fall = refine[15:8];
-    wire [31:0]       above_rise;
-    wire [31:0]       below_fall;
+    // refine holds eight copies of the levels, each serving four samples
+    wire [31:0] above_rise;
+    wire [31:0] below_fall;
 
     genvar s;
     generate
         for (s = 0; s < 32; s = s + 1) begin : g_sample
+            wire signed [7:0] level_rise = refine[16*(s/4) +: 8];
+            wire signed [7:0] level_fall = refine[16*(s/4)+8 +: 8];
             wire signed [7:0] sample = word[8*s +: 8];
             assign above_rise[s] = (sample >= level_rise);
             assign below_fall[s] = (sample < level_fall);
@@ -65,8 +66,9 @@ module hit_refine (
     end
 
     // wait for the words
+    // the direction is held twice, for the rising and the falling byte selects
     reg       wait_valid;
-    reg       wait_falling;
+    reg [1:0] wait_falling;
     reg [2:0] wait_index;
 
     always @(posedge clk) begin
@@ -77,7 +79,7 @@ module hit_refine (
     end
 
     always @(posedge clk) begin
-        wait_falling <= hit_falling;
+        wait_falling <= {2{hit_falling}};
         wait_index <= hit_index;
     end
 
@@ -85,11 +87,17 @@ module hit_refine (
     wire [4:0] offset_clipped = (offset > 5'd28) ? 5'd28 : offset;
     wire [5:0] window_base = {1'b0, wait_index, 2'b00} + (6'd28 - {1'b0, offset_clipped});
 
-    reg       search_valid;
-    reg       search_falling;
+    // The coarse shift and the rising or falling choice are held as one-hot byte selects,
+    // twice, one copy for the lower six window bits and one for the upper five, so that no
+    // select register drives more than 16 loads.
+    reg        search_valid;
+    reg [15:0] search_rise_byte;
+    reg [15:0] search_fall_byte;
     reg [5:0] search_base;
     reg       search_current;
     reg       search_previous;
+
+    wire [7:0] window_byte = 8'd1 << window_base[5:3];
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -99,21 +107,41 @@ module hit_refine (
     end
 
     always @(posedge clk) begin
-        search_falling <= wait_falling;
+        search_rise_byte <= wait_falling[0] ? 16'd0 : {2{window_byte}};
+        search_fall_byte <= wait_falling[1] ? {2{window_byte}} : 16'd0;
         search_base <= window_base;
         search_current <= (window_base >= 6'd28);
         search_previous <= (window_base < 6'd32);
     end
 
     // window levels, first to the nearest eight samples
-    wire [63:0] rise_levels = {current_levels[31:0], ~previous_levels_n[31:0]};
-    wire [63:0] fall_levels = {current_levels[63:32], ~previous_levels_n[63:32]};
-    wire [63:0] levels = search_falling ? fall_levels : rise_levels;
-    wire [63:0] levels_coarse = levels >> {search_base[5:3], 3'b000};
+    wire [71:0] rise_levels = {8'd0, current_levels[31:0], ~previous_levels_n[31:0]};
+    wire [71:0] fall_levels = {8'd0, current_levels[63:32], ~previous_levels_n[63:32]};
+    wire [10:0] levels_coarse;
     wire        words_valid = (~search_current | current_valid) & (~search_previous | previous_valid);
+
+    genvar b;
+    genvar k;
+    generate
+        for (b = 0; b < 11; b = b + 1) begin : g_coarse
+            wire [7:0] rise_column;
+            wire [7:0] fall_column;
+
+            for (k = 0; k < 8; k = k + 1) begin : g_byte
+                assign rise_column[k] = rise_levels[8*k + b];
+                assign fall_column[k] = fall_levels[8*k + b];
+            end
+
+            wire [7:0] rise_byte = search_rise_byte[8*(b/6) +: 8];
+            wire [7:0] fall_byte = search_fall_byte[8*(b/6) +: 8];
+
+            assign levels_coarse[b] = |(rise_byte & rise_column) | |(fall_byte & fall_column);
+        end
+    endgenerate
 
     reg        pick_valid;
     reg [10:0] pick_levels;
+    reg [7:0]  pick_fine;
     reg [5:0]  pick_base;
     reg        pick_words_valid;
 
@@ -125,14 +153,20 @@ module hit_refine (
     end
 
     always @(posedge clk) begin
-        pick_levels <= levels_coarse[10:0];
+        pick_levels <= levels_coarse;
+        pick_fine <= 8'd1 << search_base[2:0];
         pick_base <= search_base;
         pick_words_valid <= words_valid;
     end
 
     // then to the window start and the three samples after it
-    wire [10:0] levels_fine = pick_levels >> pick_base[2:0];
-    wire [3:0]  pick_window = levels_fine[3:0];
+    wire [3:0] pick_window;
+
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_fine
+            assign pick_window[b] = |(pick_fine & pick_levels[b +: 8]);
+        end
+    endgenerate
 
     // first crossing
     // a crossing at the last sample of the window gives the coarse position, and only
@@ -171,22 +205,35 @@ module hit_refine (
     end
 
     // cycle count of the samples now in the place stage, and the count one less
+    localparam [42:0] COUNT_RESET = 43'h7FF_FFFF_FFF4;
+    localparam [42:0] BEFORE_RESET = 43'h7FF_FFFF_FFF3;
+
     reg [42:0] cycle_count;
     reg [42:0] cycle_before;
 
     // reset starts the count at -12, so that the first samples after reset are cycle 0
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            cycle_count <= 43'h7FF_FFFF_FFF4;
-            cycle_before <= 43'h7FF_FFFF_FFF3;
-        end else if (time_clear) begin
-            cycle_count <= 43'd0;
-            cycle_before <= 43'h7FF_FFFF_FFFF;
-        end else begin
-            cycle_count <= cycle_count + 43'd1;
-            cycle_before <= cycle_count;
+    // time_clear comes as eleven copies, one for four bits of each count
+    wire [42:0] count_next = cycle_count + 43'd1;
+
+    generate
+        for (b = 0; b < 11; b = b + 1) begin : g_count
+            localparam LOW = 4 * b;
+            localparam WIDTH = (b == 10) ? 3 : 4;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    cycle_count[LOW +: WIDTH] <= COUNT_RESET[LOW +: WIDTH];
+                    cycle_before[LOW +: WIDTH] <= BEFORE_RESET[LOW +: WIDTH];
+                end else if (time_clear[b]) begin
+                    cycle_count[LOW +: WIDTH] <= {WIDTH{1'b0}};
+                    cycle_before[LOW +: WIDTH] <= {WIDTH{1'b1}};
+                end else begin
+                    cycle_count[LOW +: WIDTH] <= count_next[LOW +: WIDTH];
+                    cycle_before[LOW +: WIDTH] <= cycle_count[LOW +: WIDTH];
+                end
+            end
         end
-    end
+    endgenerate
 
     // timestamp
     // arm gates the output too, for disarming to act in the next cycle

@@ -38,10 +38,23 @@ module recon_store (
     wire [7:0] lag_even = delay_clipped - 8'd2;
     wire [5:0] lag_half = lag_even[6:1];
 
+    // The lag is registered for the read address, for each eighth of the valid taps
+    // and for the choice of eighth, so that each copy selects in one 8-way multiplexer
+    // at most. A DELAY write thus acts one cycle later, inside the 8 cycles in which a
+    // channel's triggers are not defined after a write.
+    reg [5:0]  read_lag;
+    reg [23:0] tap_lag;
+    reg [2:0]  group_lag;
+
+    always @(posedge clk) begin
+        read_lag <= lag_half;
+        tap_lag <= {8{lag_half[2:0]}};
+        group_lag <= lag_half[5:3];
+    end
+
     // word counter, bit 0 picks the bank that is written
     reg [6:0] write_count;
     reg [5:0] read_addr;
-    reg [7:0] read_bank;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -50,30 +63,37 @@ module recon_store (
             write_count <= write_count + 7'd1;
     end
 
-    // copies of the bank bit for the read multiplexer, one for four samples
     always @(posedge clk) begin
-        if (!rst_n)
-            read_bank <= 8'd0;
-        else
-            read_bank <= {8{~write_count[0]}};
+        read_addr <= write_count[6:1] - read_lag;
     end
 
+    // Bit 0 of the count toggles every cycle, so each bank and each read multiplexer
+    // group has a toggle register of its own that equals it. The read select is one
+    // register for four bits of the word, which keeps every copy under 16 loads.
+    reg [1:0]  write_phase;
+    reg [63:0] read_bank;
+
     always @(posedge clk) begin
-        read_addr <= write_count[6:1] - lag_half;
+        if (!rst_n) begin
+            write_phase <= 2'b00;
+            read_bank <= 64'd0;
+        end else begin
+            write_phase <= ~write_phase;
+            read_bank <= ~read_bank;
+        end
     end
 
     // banks
-    wire         write_odd = write_count[0];
     wire [5:0]   write_addr = write_count[6:1];
-    wire [5:0]   bank0_addr = write_odd ? read_addr : write_addr;
-    wire [5:0]   bank1_addr = write_odd ? write_addr : read_addr;
+    wire [5:0]   bank0_addr = write_phase[0] ? read_addr : write_addr;
+    wire [5:0]   bank1_addr = write_phase[1] ? write_addr : read_addr;
     wire [255:0] bank0_rdata;
     wire [255:0] bank1_rdata;
 
     sram_64x256 u_bank0 (
         .clk   (clk),
         .ce    (1'b1),
-        .we    (~write_odd),
+        .we    (~write_phase[0]),
         .addr  (bank0_addr),
         .wdata (~data_near_n),
         .rdata (bank0_rdata)
@@ -82,7 +102,7 @@ module recon_store (
     sram_64x256 u_bank1 (
         .clk   (clk),
         .ce    (1'b1),
-        .we    (write_odd),
+        .we    (write_phase[1]),
         .addr  (bank1_addr),
         .wdata (~data_near_n),
         .rdata (bank1_rdata)
@@ -91,8 +111,8 @@ module recon_store (
     // the bank read at the last edge is the one written now
     genvar g;
     generate
-        for (g = 0; g < 8; g = g + 1) begin : g_read
-            assign word[32*g +: 32] = read_bank[g] ? bank1_rdata[32*g +: 32] : bank0_rdata[32*g +: 32];
+        for (g = 0; g < 64; g = g + 1) begin : g_read
+            assign word[4*g +: 4] = read_bank[g] ? bank1_rdata[4*g +: 4] : bank0_rdata[4*g +: 4];
         end
     endgenerate
 
@@ -112,6 +132,16 @@ module recon_store (
         end
     end
 
-    assign word_valid = ~valid_odd_n[lag_half];
+    wire [7:0] group_valid_n;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_tap
+            wire [7:0] group_taps = valid_odd_n[8*g +: 8];
+
+            assign group_valid_n[g] = group_taps[tap_lag[3*g +: 3]];
+        end
+    endgenerate
+
+    assign word_valid = ~group_valid_n[group_lag];
 
 endmodule

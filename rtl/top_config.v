@@ -18,10 +18,10 @@ module top_config (
     input  wire [255:0] cfg_rdata,
 
     output wire [3:0]   arm,
-    output wire [7:0]   select,
+    output wire [15:0]  select,
     output wire [31:0]  delay,
     output wire [19:0]  offset,
-    output wire [63:0]  refine
+    output wire [511:0] refine
 );
 
     localparam BLOCK_ID = 32'h5452_4701;
@@ -147,11 +147,13 @@ module top_config (
             wire clk_offset;
             wire clk_refine;
 
-            reg        arm_q;
-            reg [1:0]  select_q;
-            reg [7:0]  delay_q;
-            reg [4:0]  offset_q;
-            reg [15:0] refine_q;
+            // SELECT is held twice and REFINE eight times, each copy serving part of the
+            // channel's logic, to keep every register under 16 loads
+            reg         arm_q;
+            reg [3:0]   select_q;
+            reg [7:0]   delay_q;
+            reg [4:0]   offset_q;
+            reg [127:0] refine_q;
 
             clock_gate u_gate_arm (
                 .clk         (clk),
@@ -193,7 +195,7 @@ module top_config (
             end
 
             always @(posedge clk_select) begin
-                select_q <= row_rst_n ? wdata[1:0] : 2'd0;
+                select_q <= row_rst_n ? {2{wdata[1:0]}} : 4'd0;
             end
 
             always @(posedge clk_delay) begin
@@ -205,14 +207,14 @@ module top_config (
             end
 
             always @(posedge clk_refine) begin
-                refine_q <= row_rst_n ? wdata[15:0] : 16'd0;
+                refine_q <= row_rst_n ? {8{wdata[15:0]}} : 128'd0;
             end
 
             assign arm[c] = arm_q;
-            assign select[2*c +: 2] = select_q;
+            assign select[4*c +: 4] = select_q;
             assign delay[8*c +: 8] = delay_q;
             assign offset[5*c +: 5] = offset_q;
-            assign refine[16*c +: 16] = refine_q;
+            assign refine[128*c +: 128] = refine_q;
 
             // read back
             reg [15:0] read_mux;
@@ -220,10 +222,10 @@ module top_config (
             always @(*) begin
                 case (index)
                     4'd0:    read_mux = {15'd0, arm_q};
-                    4'd1:    read_mux = {14'd0, select_q};
+                    4'd1:    read_mux = {14'd0, select_q[1:0]};
                     4'd2:    read_mux = {8'd0, delay_q};
                     4'd3:    read_mux = {11'd0, offset_q};
-                    4'd4:    read_mux = refine_q;
+                    4'd4:    read_mux = refine_q[15:0];
                     default: read_mux = 16'd0;
                 endcase
             end

@@ -53,13 +53,22 @@ module trig_top #(
     end
 
     // time_clear, delayed to the stage that adds the cycle count
-    reg [10:0] clear_line;
+    // the last two stages fan out, one copy a channel and then eleven a channel, because
+    // each copy clears four bits of the two cycle counts of a channel
+    reg [8:0]  clear_line;
+    reg [3:0]  clear_channel;
+    reg [43:0] clear_count;
 
     always @(posedge clk) begin
-        if (!row_rst_n[0])
-            clear_line <= 11'd0;
-        else
-            clear_line <= {clear_line[9:0], time_clear};
+        if (!row_rst_n[0]) begin
+            clear_line <= 9'd0;
+            clear_channel <= 4'd0;
+            clear_count <= 44'd0;
+        end else begin
+            clear_line <= {clear_line[7:0], time_clear};
+            clear_channel <= {4{clear_line[8]}};
+            clear_count <= {{11{clear_channel[3]}}, {11{clear_channel[2]}}, {11{clear_channel[1]}}, {11{clear_channel[0]}}};
+        end
     end
 
     // register port and configuration bus
@@ -79,10 +88,10 @@ module trig_top #(
     wire [255:0] cfg_rdata;
 
     wire [3:0]   arm;
-    wire [7:0]   select;
+    wire [15:0]  select;
     wire [31:0]  delay;
     wire [19:0]  offset;
-    wire [63:0]  refine;
+    wire [511:0] refine;
 
     reg_port u_reg_port (
         .reg_clk      (reg_clk),
@@ -289,7 +298,7 @@ module trig_top #(
         .low_index    (hit_index[23:0]),
         .high_edge    (hit_valid[9:8]),
         .arm          (arm[0]),
-        .select       (select[1:0]),
+        .select       (select[3:0]),
         .trig_valid   (qualified_valid[0]),
         .trig_falling (qualified_falling[0]),
         .trig_index   (qualified_index[2:0])
@@ -317,8 +326,8 @@ module trig_top #(
         .arm         (arm[0]),
         .delay       (delay[7:0]),
         .offset      (offset[4:0]),
-        .refine      (refine[15:0]),
-        .time_clear  (clear_line[10]),
+        .refine      (refine[127:0]),
+        .time_clear  (clear_count[10:0]),
         .trig_valid  (trig_valid[0]),
         .trig_time   (trig_time[47:0])
     );
@@ -330,7 +339,7 @@ module trig_top #(
         .low_index    (hit_index[71:48]),
         .high_edge    (hit_valid[25:24]),
         .arm          (arm[1]),
-        .select       (select[3:2]),
+        .select       (select[7:4]),
         .trig_valid   (qualified_valid[1]),
         .trig_falling (qualified_falling[1]),
         .trig_index   (qualified_index[5:3])
@@ -358,8 +367,8 @@ module trig_top #(
         .arm         (arm[1]),
         .delay       (delay[15:8]),
         .offset      (offset[9:5]),
-        .refine      (refine[31:16]),
-        .time_clear  (clear_line[10]),
+        .refine      (refine[255:128]),
+        .time_clear  (clear_count[21:11]),
         .trig_valid  (trig_valid[1]),
         .trig_time   (trig_time[95:48])
     );
@@ -371,7 +380,7 @@ module trig_top #(
         .low_index    (hit_index[119:96]),
         .high_edge    (hit_valid[41:40]),
         .arm          (arm[2]),
-        .select       (select[5:4]),
+        .select       (select[11:8]),
         .trig_valid   (qualified_valid[2]),
         .trig_falling (qualified_falling[2]),
         .trig_index   (qualified_index[8:6])
@@ -399,8 +408,8 @@ module trig_top #(
         .arm         (arm[2]),
         .delay       (delay[23:16]),
         .offset      (offset[14:10]),
-        .refine      (refine[47:32]),
-        .time_clear  (clear_line[10]),
+        .refine      (refine[383:256]),
+        .time_clear  (clear_count[32:22]),
         .trig_valid  (trig_valid[2]),
         .trig_time   (trig_time[143:96])
     );
@@ -412,7 +421,7 @@ module trig_top #(
         .low_index    (hit_index[167:144]),
         .high_edge    (hit_valid[57:56]),
         .arm          (arm[3]),
-        .select       (select[7:6]),
+        .select       (select[15:12]),
         .trig_valid   (qualified_valid[3]),
         .trig_falling (qualified_falling[3]),
         .trig_index   (qualified_index[11:9])
@@ -440,8 +449,8 @@ module trig_top #(
         .arm         (arm[3]),
         .delay       (delay[31:24]),
         .offset      (offset[19:15]),
-        .refine      (refine[63:48]),
-        .time_clear  (clear_line[10]),
+        .refine      (refine[511:384]),
+        .time_clear  (clear_count[43:33]),
         .trig_valid  (trig_valid[3]),
         .trig_time   (trig_time[191:144])
     );
