@@ -49,8 +49,7 @@ SCAN_CHAINS_trig_top = $(shell echo $$((8 * $(call design_parameter,TILE_CHAINS,
                                         $(call design_parameter,CORE_CHAINS,rtl/trig_top.v) + 1)))
 
 CHECKS_trig_tile = check-fanout check-latency check-stage check-floorplan check-slvt
-# the fanout rule binds the tile's coarse path; at the top check-fanout only reports
-CHECKS_trig_top = check-latency check-floorplan check-slvt
+CHECKS_trig_top = check-fanout check-latency check-floorplan check-slvt
 
 .PHONY: checks check-fanout check-latency check-stage check-util check-slvt check-floorplan
 
