@@ -535,8 +535,11 @@ chains for ``clk`` and one for ``reg_clk``, and no chain is longer than 300
 flops or ends on a synchronizer's first stage. Clock gates are ``ICGx1`` cells
 behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``. In
 ``shift`` mode ``rst_n`` and ``reg_rst_n`` are held inactive and ``scan_en``
-high. The tile's chain count is the register count at the first synthesis
-divided by 270, rounded up.
+high. A chain count is the register count divided by 270, rounded up, so
+that every chain stays under 300 flops after repair. The tile has 9 chains
+from its first synthesis. The top has 23 ``clk`` chains for its 6,023
+``clk`` registers after the copies that keep every register under 16 loads
+(19 before them).
 
 Timing budgets
 --------------

@@ -1,6 +1,6 @@
 module trig_top #(
     parameter TILE_CHAINS = 9,
-    parameter CORE_CHAINS = 19
+    parameter CORE_CHAINS = 23
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
