@@ -216,35 +216,68 @@ include tools/scan.mk
 include ci.mk
 include scripts/checks.mk
 
-# every level from RTL to GDS, then the sign-off command and the own checks
+# Sign-off of both levels from RTL: the layouts, the sign-off command on each and the own
+# checks, as steps that run side by side once the steps that they need have passed. Each
+# step leaves its log and its verdict in build/signoff/logs.
 SIGNOFF_DIR = build/signoff
-.PHONY: signoff handoff
+SIGNOFF_LOGS = $(SIGNOFF_DIR)/logs
+SIGNOFF_CORES = 4
+SIGNOFF_FLAGS =
+SIGNOFF_STEPS = tile-layout tile-signoff tile-checks top-layout top-signoff top-checks block-checks
+
+# a level's make, without the settings of the default level
+level_make = env $(addprefix -u ,$(CONFIG_VARIABLES)) $(MAKE) --no-print-directory
+
+.PHONY: signoff release $(addprefix signoff-,$(SIGNOFF_STEPS))
+
+define signoff_step
+	@for need in $(2); do \
+	    grep -qs '^PASS' $(SIGNOFF_LOGS)/$$need.status \
+	        || { echo "FAIL $(1): not run, $$need did not pass" | tee $(SIGNOFF_LOGS)/$(1).status; exit 0; }; \
+	done; \
+	start=$$(date +%s); \
+	if { $(3); } > $(SIGNOFF_LOGS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict $(1) ($$(( $$(date +%s) - start )) s)" | tee $(SIGNOFF_LOGS)/$(1).status
+endef
 
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory final views LEVEL=trig_tile || status=1; \
-	signoff run signoff/trig_tile.toml --out $(SIGNOFF_DIR)/trig_tile || status=1; \
-	$(MAKE) --no-print-directory final views LEVEL=trig_top || status=1; \
-	signoff run signoff/trig_top.toml --out $(SIGNOFF_DIR)/trig_top || status=1; \
-	for level in trig_tile trig_top; do \
-	    $(MAKE) --no-print-directory checks fourstate scan-shift check-clock LEVEL=$$level STAGE=final || status=1; \
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 3 $(addprefix signoff-,$(SIGNOFF_STEPS)) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'; \
+	passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null || echo "FAIL $$step: no verdict"; \
+	    grep -hE '^(PASS|FAIL|SIGNOFF) ' $(SIGNOFF_LOGS)/$$step.log 2>/dev/null | sed 's/^/    /'; \
+	    if grep -qs '^PASS' $(SIGNOFF_LOGS)/$$step.status; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	$(MAKE) --no-print-directory check-flat LEVEL=trig_top || status=1; \
-	exit $$status
+	echo "sign-off: $$passed steps passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ]
 
-# views for chip integration
-HANDOFF_DIR = build/handoff
-TOP_BUILD = build/trig_top
+signoff-tile-layout:
+	$(call signoff_step,tile-layout,,$(level_make) final views LEVEL=trig_tile)
 
-handoff:
-	$(MAKE) --no-print-directory final views LEVEL=trig_top
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(TOP_BUILD)/final.gds $(HANDOFF_DIR)/trig_top.gds
-	cp $(TOP_BUILD)/final.v $(HANDOFF_DIR)/trig_top.v
-	cp $(TOP_BUILD)/final.spef $(HANDOFF_DIR)/trig_top.spef
-	cp $(TOP_BUILD)/views/trig_top.lef $(TOP_BUILD)/views/trig_top_SS.lib $(TOP_BUILD)/views/trig_top_FF.lib $(HANDOFF_DIR)/
-	cp constraints/trig_top.func.sdc constraints/trig_top.shift.sdc $(HANDOFF_DIR)/
-	DEF_FILE=$(TOP_BUILD)/final.def OUT_DIR=$(HANDOFF_DIR) EXTRA_LEFS="build/trig_tile/views/trig_tile.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef" \
-	    openroad -exit -no_init -threads $(NUM_CORES) flow/common/pin_order.tcl > $(HANDOFF_DIR)/pin_order.log 2>&1
-	@ls $(HANDOFF_DIR)
+signoff-tile-signoff: signoff-tile-layout
+	$(call signoff_step,tile-signoff,tile-layout,signoff run signoff/trig_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/trig_tile)
+
+signoff-tile-checks: signoff-tile-layout
+	$(call signoff_step,tile-checks,tile-layout,$(level_make) -k checks fourstate scan-shift check-clock LEVEL=trig_tile STAGE=final)
+
+signoff-top-layout: signoff-tile-layout
+	$(call signoff_step,top-layout,tile-layout,$(level_make) final views LEVEL=trig_top)
+
+signoff-top-signoff: signoff-top-layout
+	$(call signoff_step,top-signoff,top-layout,signoff run signoff/trig_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/trig_top)
+
+signoff-top-checks: signoff-top-layout
+	$(call signoff_step,top-checks,top-layout,$(level_make) -k checks fourstate scan-shift check-clock LEVEL=trig_top STAGE=final)
+
+signoff-block-checks: signoff-top-layout
+	$(call signoff_step,block-checks,top-layout,$(level_make) check-flat LEVEL=trig_top)
+
+# release: the sign-off command's release bars on both levels, then the hand-off views
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory handoff handoff-check
+
 include scripts/flat.mk
