@@ -1,17 +1,24 @@
 Integration notes
 =================
 
-The trigger block is delivered as a hard macro ``trig_top`` of about
-196 x 380 um on ASAP7, with the decimators on its west edge, the acquisition
-DSP on the upper east edge and the acquisition controller on the lower east
-edge. Its ports and registers are described in the interface description
-(doc/interface.rst).
+The trigger block is delivered as a hard macro ``trig_top`` of 195.696 x
+379.62 um on ASAP7. The decimators sit on its west edge, the acquisition DSP on
+the upper east edge and the acquisition controller on the lower east edge. It
+contains eight ``trig_tile`` macros, eight SRAMs (``fakeram7_64x256``) and the
+top's own logic. Its ports and registers are described in the trigger block
+interface, and its behaviour in the trigger block specification.
+
+Figures below name the run whose layout they were measured on (runs 006 and
+010 of the run index).
 
 Views
 -----
 
-``make handoff`` writes the views below under build/handoff/ from one clean
-run. None of them is committed.
+``make handoff`` builds both levels as far as needed and writes the views
+below under build/handoff/. ``make handoff-check`` reads every view back with
+OpenSTA, OpenROAD and KLayout and fails on any error, missing file, unlinked
+cell, unread parasitics or unreadable constraint. None of the views is
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -20,46 +27,300 @@ run. None of them is committed.
    * - view
      - contents
    * - ``trig_top.gds``
-     - layout with the tiles and SRAMs merged
+     - layout with the eight tiles merged. Each SRAM is placed as an empty
+       reference to cell ``fakeram7_64x256``, whose layout the chip merges.
    * - ``trig_top.lef``
-     - abstract with pins and obstructions, M1 to M7 blocked, M8 and M9 for
-       the chip's grid above the supply pins
+     - abstract with signal pins on M4 (west) and M6 (east), supply pins
+       ``VDD`` and ``VSS``, which the chip reaches on the M9 straps, and
+       obstructions over the whole block on M1 to M9
    * - ``trig_top_SS.lib``, ``trig_top_FF.lib``
-     - timing models at SS (0.63 V, 100 C) and FF, each written in a session of
-       its own
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V), each written in a
+       session of its own, with the tile's model of the same corner and the
+       SRAM's typical view
    * - ``trig_top.v``
-     - routed netlist
-   * - ``trig_top.spef``
-     - extracted parasitics
+     - routed netlist with both modules, ``trig_tile`` first and ``trig_top``
+       second
+   * - ``trig_top.spef``, ``trig_tile.spef``
+     - extracted parasitics of each level. The tile's file is read once for
+       each of ``u_tile0`` to ``u_tile7`` (``read_spef -path u_tile<t>``).
    * - ``trig_top.func.sdc``, ``trig_top.shift.sdc``
-     - constraints of both modes
+     - constraints of both modes, written by OpenSTA after the clock tree with
+       every value resolved
    * - ``pins_decimators.txt``, ``pins_dsp.txt``, ``pins_controller.txt``
      - pin order along each neighbour's facing edge, south to north, with
        layer and position
 
-Clocks and resets
------------------
+The constraints are in ps and fF and begin with ``set_units``. OpenSTA takes
+its units from the first library it reads, and the SRAM's Liberty is in ns and
+pF, so a standard cell library must be read before it. The clocks are
+propagated, and every port budget names its clock's reference register with
+``-reference_pin``. The SRAM derate names the library cell
+``fakeram7_64x256/fakeram7_64x256``.
 
-``clk`` enters at the middle of the east edge. The decimators and the DSP must
-be clocked at the same insertion as the block's registers, which the plan puts
-at about 460 ps from ``clk`` (595 ps at most). ``reg_clk`` is asynchronous to
-``clk``. Both resets are asynchronous and active low and must last at least 4
-cycles of their own clock. ``time_clear`` is timed to ``clk`` and marks cycle 0
-of the timestamps, so a system that compares timestamps across resets must
-pulse it after every core reset.
+The timing figures here were read, as sign-off reads them, with copies of the
+kit's sequential libraries in which the clock gate's falling clock arc carries
+no condition. The kit's own files gave the same ``func`` result in the
+read-back.
+
+The timing models leave out exceptions given with ``-through`` or ``-to``, so
+they can be tighter than the constraints. They carry the tree's own latency in
+their arcs and no source latency.
+
+Clocks
+------
+
+``clk`` enters at the middle of the east edge and ``reg_clk`` on the lower
+east edge. The two clocks are asynchronous. The insertion from the block's
+``clk`` pin to every register and SRAM clock pin, tiles included, was measured
+by the flat clock report on the layout of run 010, with the layout's own
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - figure (ps)
+     - SS
+     - FF
+     - limit
+   * - earliest clock pin (an SRAM)
+     - 266.0
+     - 152.0
+     -
+   * - mean of all clock pins
+     - 315.7
+     - 187.5
+     -
+   * - latest clock pin (a tile register)
+     - 336.5
+     - 200.1
+     - 595
+   * - skew
+     - 70.6
+     - 48.1
+     - 100
+
+Sign-off's own extraction in run 010 reads the latest clock pin at SS as
+342 ps and the mean of the top's registers as 312.8 ps, 5 to 6 ps later than
+the layout's parasitics give.
+
+Port budgets count from the clock arrival at a reference register, the one of
+the top's registers nearest their mean at both corners. Each hand-off SDC
+names it and states its arrival in its header, as below for the layout of run
+010.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - clock
+     - reference register
+     - SS (ps)
+     - FF (ps)
+   * - ``clk``
+     - ``u_store1.valid_even[41]$_DFF_P_``
+     - 306.4
+     - 174.2
+   * - ``reg_clk``
+     - ``u_reg_port.reg_rdata_n[9]$_DFFE_PP_``
+     - 90.0
+     - 50.6
+
+The decimators, the DSP and the controller must clock the registers that
+drive or receive the block's ports this long after the edge reaches the
+block's pin. A neighbour that is clocked earlier or later than that moves the
+difference into the budgets below.
+
+Port budgets
+------------
+
+Every port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF. A budget
+is the input or output delay of the ``func`` constraints against the reference
+arrival, that is, the time the neighbour may take outside the block. Every
+minimum delay is 0, so data must not change before the reference edge. The
+limit is the least budget that sign-off of the top accepts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 38 10 8 8 8
+
+   * - edge
+     - neighbour
+     - ports
+     - clock
+     - dir
+     - budget
+     - limit
+   * - west
+     - decimators
+     - ``band_valid``, ``band_data``
+     - ``clk``
+     - in
+     - 355 ps
+     - 355 ps
+   * - west
+     - decimators
+     - ``scan_in``, ``scan_out`` bits 0 to 71 (tile chains)
+     - ``clk``
+     - in, out
+     - 355 ps
+     - 355 ps
+   * - upper east
+     - DSP
+     - ``recon_valid``, ``recon_data``
+     - ``clk``
+     - in
+     - 400 ps
+     - 400 ps
+   * - lower east
+     - controller
+     - ``trig_valid``, ``trig_time``
+     - ``clk``
+     - out
+     - 445 ps
+     - 445 ps
+   * - lower east
+     - controller
+     - ``time_clear``
+     - ``clk``
+     - in
+     - 445 ps
+     - 445 ps
+   * - lower east
+     - controller
+     - ``scan_in``, ``scan_out`` bits 72 to 90 (top ``clk`` chains)
+     - ``clk``
+     - in, out
+     - 445 ps
+     - 355 ps
+   * - lower east
+     - controller
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - in
+     - 4.5 ns
+     - 4.5 ns
+   * - lower east
+     - controller
+     - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - out
+     - 4.5 ns
+     - 4.5 ns
+   * - lower east
+     - controller
+     - ``scan_in``, ``scan_out`` bit 91 (``reg_clk`` chain)
+     - ``reg_clk``
+     - in, out
+     - 4.5 ns
+     - 355 ps
+
+In ``shift`` every port has 3 ns in and out against 100 MHz clocks, which is
+also the limit. ``rst_n`` and ``reg_rst_n`` have no input delay. The wire from
+each of them to its synchronizer is bounded to 888.9 ps, clock latency
+ignored, and has no hold check. ``scan_en`` is a constant of each mode.
+
+Resets and time base
+--------------------
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer in their own domain. Each must last at least 4 cycles of its own
+clock, 3.6 ns for ``rst_n`` and 40 ns for ``reg_rst_n``. The synchronizer
+leaves the cycle of the release uncertain by one. Both resets are held high in
+``shift``.
+
+``time_clear`` is timed to ``clk`` with the triggers' budget. Band samples
+that enter in the cycle in which it is high are cycle 0 of the timestamps.
+After a core reset the first cycle out of reset is cycle 0, which the reset
+synchronizer leaves uncertain by one cycle. A system that needs a defined zero,
+or compares timestamps across resets, must pulse ``time_clear`` after every
+core reset, once the core has left reset.
 
 Power
 -----
 
-The supply pins are the M9 straps. Static drop was budgeted at 1% in the tile
-and 2% at the top, against 3% per rail for the block, with the bumps taken as
-16 um pads on a 50 um grid for each rail and 5 mW for each SRAM.
+The supply pins are the ``VDD`` and ``VSS`` straps on M9. Static drop is
+budgeted at 3% per rail, shared as 1% in the tile and 2% at the top, because
+the drops add. The bumps were taken as 16 um pads on a 50 um grid for each
+rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - level
+     - static drop
+     - share
+     - run
+   * - ``trig_tile``, supplies ideal at its M6 pins
+     - 0.29%
+     - 1%
+     - 006
+   * - ``trig_top``
+     - 1.52% (10.7 mV)
+     - 2%
+     - 010
+   * - block
+     - 1.81%
+     - 3%
+     -
+
+The block draws 150.7 mW at TT on the bench's workload (run 010), with each
+SRAM taken as 5 mW.
 
 Scan
 ----
 
-Each tile has its own chains on its west edge, and the top has chains for
-``clk`` and one for ``reg_clk`` on the lower east edge. No chain is longer than
-300 flops. In ``shift`` mode ``scan_en`` is high, both resets are held
-inactive and both clocks run at 100 MHz. Chains invert, because the ASAP7 scan
+The block has 92 chains of at most 300 flops, which run 010 shifted through
+on the routed netlist. Each tile has nine chains on its west edge (bits 9t to
+9t+8 for tile ``t``). The top has 19 ``clk`` chains (bits 72 to 90) and one
+``reg_clk`` chain (bit 91) on the lower east edge. In ``shift`` ``scan_en`` is
+high, both resets are held inactive and both clocks run at 100 MHz. In
+``func`` ``scan_en`` must be held low. Chains invert, because the ASAP7 scan
 flop has only an inverted output.
+
+Pin orders
+----------
+
+Each pin order file lists ``pin layer x_um y_um``, one pin a line, south to
+north. Pins left of the block's middle go to the decimators, and east pins at
+or above its middle to the DSP, so ``clk`` heads the DSP's list. The rest go
+to the controller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - file
+     - layer
+     - pins
+     - from south to north
+   * - ``pins_decimators.txt``
+     - M4
+     - 664
+     - ``band_valid[0]`` to ``band_data[511]``
+   * - ``pins_dsp.txt``
+     - M6
+     - 1,029
+     - ``clk`` to ``recon_valid[3]``
+   * - ``pins_controller.txt``
+     - M6
+     - 324
+     - ``scan_in[72]`` to ``trig_valid[3]``
+
+Figures that rest on the SRAM's view
+------------------------------------
+
+The SRAM has a LEF abstract and a typical Liberty view only, and no layout.
+Its timing at SS and FF is the typical view with a 10% derate, and its power
+is taken as 5 mW. These figures rest on that:
+
+- the SRAM clock pins' insertion, which sets the earliest clock pin at both
+  corners;
+- every path to or from an SRAM in the setup slack (+57.3 ps at SS) and hold
+  slack (+4.9 ps at FF) of run 010, and in its flat timing (setup +21.6 ps at
+  SS, hold +10.5 ps at FF);
+- the arcs through the SRAMs in both timing models;
+- the power of 150.7 mW and the top's static drop of 1.52% (run 010).
+
+They must be checked again once the SRAM's own corners and layout are at hand.
