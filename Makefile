@@ -281,3 +281,4 @@ release:
 	$(MAKE) --no-print-directory handoff handoff-check
 
 include scripts/flat.mk
+include handoff.mk
