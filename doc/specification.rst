@@ -415,6 +415,36 @@ Resets of one clock domain alone
 Both resets are asserted asynchronously and released through a synchronizer
 in their own domain. A reset must last at least 4 cycles of its clock.
 
+Sizes
+-----
+
+The plan sized both levels by cell count, at a mean of 0.125 to 0.13 um2 a
+cell. The measured counts are those of synthesis, before scan, taps and
+repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - level
+     - planned cells
+     - synthesized cells
+     - reason for the difference
+   * - ``trig_tile``
+     - 24,000
+     - 23,595
+     - ``TAPS`` is 8, the value nearest the plan (runs 001 and 004)
+   * - ``trig_top``, own logic
+     - 17,000
+     - 14,994
+     - the top is mostly wide pipeline and configuration registers with
+       little logic between them, so its cells are larger than the plan's
+       mean (0.21 um2). At about 3,100 um2 at the floorplan, taps aside, its
+       area is above the plan's 2,210 um2.
+       13,089 cells before the register copies for the fanout rule (run 012)
+
+Nothing is added to either level to reach the planned count.
+
 Floorplan
 ---------
 
