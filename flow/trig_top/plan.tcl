@@ -78,3 +78,45 @@ proc column_plan {} {
     set height [expr {int(ceil(double($height) / $row)) * $row}]
     return [dict create pitch $pitch channel $channel offset $offset height $height]
 }
+
+# The platform's tap rule: the distance and the cell that its tapcell script gives.
+proc tap_rule {} {
+    set handle [open $::env(TAPCELL_TCL)]
+    set script [read $handle]
+    close $handle
+    if {![regexp -- {-distance\s+([0-9.]+)} $script -> distance]} {
+        error "no tap distance in $::env(TAPCELL_TCL)"
+    }
+    return [dict create distance $distance master [master_of $::env(TAP_CELL_NAME)]]
+}
+
+# Taps that the tapcell command puts in a column of rows free from one edge to the other:
+# an endcap at each end of every row, and taps from the west end at the rule's distance, at
+# twice that distance in every other row and at the distance itself in the first and last row.
+# The first row is R0 and takes its taps from one distance in, the mirrored rows from two.
+proc column_taps {width rows} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set rule [tap_rule]
+    set distance [expr {round([dict get $rule distance] * $dbu)}]
+    set tap [[dict get $rule master] getWidth]
+    set count 0
+    for {set row 0} {$row < $rows} {incr row} {
+        incr count 2
+        if {$row == 0 || $row == $rows - 1} {
+            set pitch [expr {$tap * int(floor(double($distance) / $tap))}]
+            set offset $pitch
+        } else {
+            set pitch [expr {$tap * int(floor(2.0 * $distance / $tap))}]
+            set offset [expr {$row % 2 ? $pitch : $pitch / 2}]
+        }
+        for {set x $offset} {$x + $tap <= $width - $tap} {incr x $pitch} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc master_area {master} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
