@@ -38,6 +38,8 @@ export TOP_UTILIZATION = 52
 export PORT_COLUMN_WIDTH = 3.0
 export SRAM_GAP = 0.5
 export MACRO_ROWS_HALO_X = 0.54
+# placement keep-out between the strip and the SRAM halo, for the escapes of the SRAM pins
+export SRAM_PIN_KEEPOUT = 0.54
 # the halos are hard blockages of their own, so the macro placer adds none
 export MACRO_PLACE_HALO = 0 0
 # over half a tile channel, so that no row is left between the tiles

@@ -42,27 +42,25 @@ set height [dict get $plan height]
 set rows [expr {$height / [[place_site] getHeight]}]
 
 # The free area is the port column and the strip, over the whole height: the tiles, the SRAMs
-# and their halos, channels and gaps are hard blockages, and the rows that tapcell keeps are
-# these two columns. The strip is the least width, in sites, that holds the cells and the
+# and their halos, the SRAM pin keep-out, the channels and gaps are hard blockages, and the
+# rows that tapcell keeps are these two columns (column_layout in plan.tcl). The strip is the least width, in sites, that holds the cells and the
 # taps at the target; the taps grow with the strip, so the width is found again until the
 # tap count no longer changes.
 set site [[place_site] getWidth]
-set tile [master_of trig_tile]
 set sram [master_of $::env(SRAM)]
-set column [expr {int(round($::env(PORT_COLUMN_WIDTH) * $dbu / $site)) * $site}]
-set halo [expr {int(round($::env(MACRO_ROWS_HALO_X) * $dbu / $site)) * $site}]
 set tap_master [dict get [tap_rule] master]
 set taps 0
 for {set pass 0} {$pass < 10} {incr pass} {
     set needed [expr {($area + $taps * [master_area $tap_master]) / ($::env(TOP_UTILIZATION) / 100.0) * $dbu * $dbu}]
-    set strip [expr {int(ceil(($needed / $height - $column) / $site)) * $site}]
+    set column [expr {int(round($::env(PORT_COLUMN_WIDTH) * $dbu / $site)) * $site}]
+    set layout [column_layout [die_width_for [expr {int(ceil(($needed / $height - $column) / $site)) * $site}]]]
+    set strip [expr {[dict get $layout strip_end] - [dict get $layout strip_x]}]
     set next [expr {[column_taps $column $rows] + [column_taps $strip $rows]}]
     if {$next == $taps} break
     set taps $next
 }
 set tap_area [expr {$taps * [master_area $tap_master]}]
-set sram_width [expr {int(ceil(double([$sram getWidth]) / $site)) * $site}]
-set width [expr {$column + $halo + [$tile getWidth] + $halo + $strip + $halo + $sram_width}]
+set width [dict get $layout width]
 set free [expr {double($column + $strip) * $height / $dbu / $dbu}]
 
 set corners [format "0 0 %.3f %.3f" [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
@@ -76,6 +74,10 @@ puts [format "top floorplan: %.1f um2 free, utilization %.1f%% with taps" \
 puts [format "top floorplan: strip %.3f um and port column %.3f um over %.3f um at %s%%, die %.3f x %.3f um" \
     [expr {double($strip) / $dbu}] [expr {double($column) / $dbu}] [expr {double($height) / $dbu}] \
     $::env(TOP_UTILIZATION) [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
+puts [format "top floorplan: SRAMs at x %.3f um, %.3f um east of the strip, their pins' tracks %.3f um or more inside by half a width" \
+    [expr {double([dict get $layout sram_x]) / $dbu}] \
+    [expr {double([dict get $layout sram_x] - [dict get $layout strip_end]) / $dbu}] \
+    [expr {double([pin_track_margin $sram [dict get $layout sram_x]]) / $dbu}]]
 puts [format "top floorplan: macro pitch %.3f um, tile channel %.3f um, SRAM gap %.3f um" \
     [expr {double([dict get $plan pitch]) / $dbu}] [expr {double([dict get $plan channel]) / $dbu}] \
     [expr {double([dict get $plan pitch] - [$sram getHeight]) / $dbu}]]

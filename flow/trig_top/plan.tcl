@@ -120,3 +120,159 @@ proc master_area {master} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+
+# The routing layers next to a layer: the one below and the one above, where they exist.
+proc neighbour_layers {layer} {
+    set found {}
+    foreach step {getLowerLayer getUpperLayer} {
+        set next [$layer $step]
+        while {$next ne "NULL" && [$next getType] ne "ROUTING"} {
+            set next [$next $step]
+        }
+        if {$next ne "NULL"} {
+            lappend found $next
+        }
+    }
+    return $found
+}
+
+# Origin and pitch of a vertical layer's tracks: the block's own once it has them, before that
+# the ones that the track script of the floorplan will make.
+proc vertical_tracks {layer} {
+    set block [ord::get_db_block]
+    if {$block ne "NULL"} {
+        set grid [$block findTrackGrid $layer]
+        if {$grid ne "NULL" && [$grid getNumGridPatternsX] == 1} {
+            lassign [$grid getGridPatternX 0] origin count step
+            return [list [expr {$origin - [[$block getDieArea] xMin]}] $step]
+        }
+    }
+    set script [expr {[info exists ::env(MAKE_TRACKS)] && $::env(MAKE_TRACKS) ne "" ?
+        $::env(MAKE_TRACKS) : "$::env(PLATFORM_DIR)/make_tracks.tcl"}]
+    set handle [open $script]
+    set text [read $handle]
+    close $handle
+    set name [$layer getName]
+    if {![regexp -line "^\\s*make_tracks\\s+$name\\s.*-x_offset\\s+(\[0-9.\]+)\\s+-x_pitch\\s+(\[0-9.\]+)" $text -> offset pitch]} {
+        error "no tracks of $name in $script"
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [list [expr {round($offset * $dbu)}] [expr {round($pitch * $dbu)}]]
+}
+
+# The signal pins of a macro as boxes in its own frame, and the layer that they are on.
+proc signal_pin_boxes {master} {
+    set boxes {}
+    set layer ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] eq "NULL"} continue
+                set layer [$shape getTechLayer]
+                lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return [list $layer $boxes]
+}
+
+# How far inside its pins, at the least, the tracks of the layers below and above the pin layer
+# cross when the macro's origin is at x (from the die's west edge), less half the pin layer's
+# width: a wire or via that ends on such a track then ends half a width inside the pin. A pin
+# that no track of a layer crosses counts as minus its own length.
+proc pin_track_margin {master x} {
+    lassign [signal_pin_boxes $master] layer boxes
+    set half [expr {[$layer getWidth] / 2}]
+    set spans [lsort -unique [lmap box $boxes {list [lindex $box 0] [lindex $box 2]}]]
+    set least ""
+    foreach neighbour [neighbour_layers $layer] {
+        if {[$neighbour getDirection] ne "VERTICAL"} continue
+        lassign [vertical_tracks $neighbour] offset pitch
+        foreach span $spans {
+            lassign $span low high
+            set left [expr {$x + $low}]
+            set right [expr {$x + $high}]
+            set track [expr {$offset + int(ceil(double($left - $offset) / $pitch)) * $pitch}]
+            set margin [expr {$low - $high}]
+            if {$track <= $right} {
+                set margin [expr {min($track - $left, $right - $track) - $half}]
+                for {incr track $pitch} {$track <= $right} {incr track $pitch} {
+                    set margin [expr {min($margin, min($track - $left, $right - $track) - $half)}]
+                }
+            }
+            set least [expr {$least eq "" ? $margin : min($least, $margin)}]
+        }
+    }
+    return $least
+}
+
+# The SRAM origin at or west of x with the widest track margin in its pins, the nearest of
+# equals; the margins repeat with the least common multiple of the track pitches.
+proc pin_access_x {master x} {
+    set tech [ord::get_db_tech]
+    set step [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+    lassign [signal_pin_boxes $master] layer boxes
+    set period 1
+    foreach neighbour [neighbour_layers $layer] {
+        set pitch [lindex [vertical_tracks $neighbour] 1]
+        set a $period
+        set b $pitch
+        while {$b} {
+            set t [expr {$a % $b}]
+            set a $b
+            set b $t
+        }
+        set period [expr {$period / $a * $pitch}]
+    }
+    set x [expr {$x / $step * $step}]
+    set best $x
+    set best_margin [pin_track_margin $master $x]
+    for {set next [expr {$x - $step}]} {$next > $x - $period} {incr next -$step} {
+        set margin [pin_track_margin $master $next]
+        if {$margin > $best_margin} {
+            set best $next
+            set best_margin $margin
+        }
+    }
+    if {$best_margin < 0} {
+        error "no origin of [$master getName] puts its pins half a width around the tracks"
+    }
+    return $best
+}
+
+# The columns across the block, west to east, in database units from the die's west edge, for
+# a die width on the site grid: the port column, the tile column with a halo each side, the
+# strip, and the SRAM column at the east edge. An SRAM stands as far east as it fits with its
+# pins' tracks half a width inside the pins, and the strip ends on the site grid west of its
+# halo and pin keep-out.
+proc column_layout {width} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set site [[place_site] getWidth]
+    set sram [master_of $::env(SRAM)]
+    set column [expr {int(round($::env(PORT_COLUMN_WIDTH) * $dbu / $site)) * $site}]
+    set halo [expr {int(round($::env(MACRO_ROWS_HALO_X) * $dbu / $site)) * $site}]
+    set keepout [expr {int(round($::env(SRAM_PIN_KEEPOUT) * $dbu / $site)) * $site}]
+    set tile_x [expr {$column + $halo}]
+    set strip_x [expr {$tile_x + [[master_of trig_tile] getWidth] + $halo}]
+    set sram_x [pin_access_x $sram [expr {$width - [$sram getWidth]}]]
+    set strip_end [expr {$strip_x + ($sram_x - $halo - $keepout - $strip_x) / $site * $site}]
+    return [dict create column $column halo $halo keepout $keepout tile_x $tile_x strip_x $strip_x \
+        strip_end $strip_end sram_x $sram_x width $width]
+}
+
+# The narrowest die on the site grid whose strip is at least the given width.
+proc die_width_for {strip} {
+    set site [[place_site] getWidth]
+    set sram [master_of $::env(SRAM)]
+    set layout [column_layout 0]
+    set width [expr {int(ceil(double([dict get $layout strip_x] + $strip + [dict get $layout keepout] +
+        [dict get $layout halo] + [$sram getWidth]) / $site)) * $site}]
+    while {1} {
+        set layout [column_layout $width]
+        if {[dict get $layout strip_end] - [dict get $layout strip_x] >= $strip} {
+            return $width
+        }
+        incr width $site
+    }
+}
