@@ -423,7 +423,12 @@ SRAMs in a strip to the east.
 
 Tiles and SRAMs stand on a common grid of 2.16 um, the least common multiple
 of the 0.27 um row and the 0.048 um M4 pitch, so that macros sit on rows and
-their pins on tracks.
+their pins on tracks. A mirrored SRAM stands 0.024 um above the grid, which
+puts its pins back on the M4 tracks. Across the block the SRAM origin is
+chosen on a 0.144 um period, the least common multiple of the M3 (0.036 um)
+and M5 (0.048 um) pitches, so that the M3 and M5 tracks cross every SRAM pin
+at least half the M4 width (0.012 um) inside it; a wire that ends on such a
+track ends inside the pin.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +441,7 @@ their pins on tracks.
      - 46.8 um of SRAM and a 0.5 um gap, rounded up to the 2.16 um grid
      - 47.52 um
    * - SRAM gap
-     - 47.52 - 46.8 um
+     - 47.52 - 46.8 um (0.024 um less above a mirrored SRAM)
      - 0.72 um
    * - tile height
      - 156 rows of 0.27 um
@@ -447,33 +452,48 @@ their pins on tracks.
    * - tile width
      - 3,534 um2 of cells after scan and port buffers at 58% over the tile
        height, rounded to the site (about 3.5:1)
-     - 145.8 um
+     - 145.53 um
    * - core height
      - 7 x 47.52 + 46.8 um, rounded up to 1,406 rows
      - 379.62 um
    * - top cell area
-     - synthesis, flops at their scan-flop area
-     - 2,711 um2
-   * - SRAM hold buffers
-     - two cells of 0.073 um2 on each of 8 x 264 SRAM inputs
-     - 308 um2
+     - the netlist as the floorplan leaves it: flops at their scan-flop area,
+       a tie cell for each tie load (162)
+     - 2,708 um2
+   * - taps
+     - an endcap at each end of the 1,406 rows of the port column and of the
+       strip, none between them at the 25 um tap distance
+     - 164 um2
    * - top free area
-     - (2,711 + 308) um2 at 52%
-     - 5,805 um2
+     - (2,708 + 164) um2 at 52%, the area that the utilization check counts:
+       the core less macros and hard blockages
+     - 5,523 um2
    * - port buffer column
      - rows west of the tiles for the band and scan port buffers
      - 3.02 um
    * - top logic strip
-     - 5,805 um2 over the core height, less the port column, rounded to sites
-     - 12.31 um
+     - 5,523 um2 over the core height, less the port column, rounded up to
+       sites
+     - 11.56 um
+   * - SRAM pin keep-out
+     - hard placement blockage between the strip and the SRAM halo, for the
+       escapes of the SRAM pins
+     - 0.54 um
    * - block
-     - 3.02 + 0.54 + 145.8 + 0.54 + 12.31 + 0.54 + 33.26 um by 379.62 um
-     - 196.0 x 379.6 um
+     - 3.02 + 0.54 + 145.53 + 0.54 + 11.56 + 0.54 + 0.54 + 0.01 (pin tracks)
+       + 33.25 um, rounded up to the site, by 379.62 um
+     - 195.5 x 379.6 um
+
+The utilization check reads 51.9% at the floorplan (5,535 um2 free after the
+rounding). The SRAM hold cells that the plan budgets come after the clock
+tree and are not in the start.
 
 Tile 0 is at the south. Each SRAM stands beside a tile, channel ``c``'s two
 banks beside tiles ``2c`` and ``2c+1``, with its pins facing west into the
-logic strip. The channels between tiles and the gaps between SRAMs carry hard
-placement blockages. The top's utilization is its cell area over the core less
+logic strip. Bank 0 is mirrored (MX), so that the data pins of a channel's two
+banks face each other across the gap between them and the read multiplexers
+and write data between the banks run about half as far. The channels between tiles, the gaps between SRAMs and the SRAM pin keep-out
+carry hard placement blockages. The top's utilization is its cell area over the core less
 the tiles, the SRAMs and those blockages. Reconstruction pins run from the
 north end of the east edge, channel 3 first, and reach the strip on M6 over the
 SRAMs. Channels 0 and 1 cross about 150 um south through one register stage.
