@@ -367,16 +367,30 @@ Requests on one resource
        register; a tile's hits are then not defined until it is disabled and
        enabled again, and a channel's triggers are not defined in those 8
        cycles
-   * - a request while ``rst_n`` is asserted
-     - not acknowledged during the reset; performed once after the core leaves
-       reset, on the reset configuration, and then acknowledged
-   * - ``rst_n`` asserted after the core has acknowledged, while ``reg_req``
-       is still high
+   * - a request while ``rst_n`` is asserted, or one that ``rst_n`` meets
+       on its way to the core or while the core performs it
+     - not acknowledged during the reset, and performed once after the core
+       leaves reset, on the reset configuration, and then acknowledged
+   * - ``rst_n`` asserted while the core's acknowledge crosses back to
+       ``reg_clk``
+     - if ``reg_clk`` has sampled the acknowledge, ``reg_ack`` rises within
+       three ``reg_clk`` cycles of the reset, even while the core is still in
+       reset, and the access is not repeated, so a write is
+       undone by the reset. Otherwise the access is performed once after the
+       reset, as above.
+   * - ``rst_n`` asserted after ``reg_ack`` has risen
      - ``reg_ack`` stays high until ``reg_req`` falls and the access is not
        repeated
-   * - ``reg_rst_n`` asserted during an access
-     - ``reg_ack`` falls; a write that reached the core takes effect once; the
-       next request is served normally
+   * - a request pending when ``rst_n`` ends
+     - served after the first 31 core cycles out of reset, the time in which
+       the port withdraws a request whose acknowledge it took before the reset
+   * - ``reg_rst_n`` asserted during an access, at any phase of the handshake
+     - the access is lost. ``reg_ack`` falls or stays low and is not raised
+       for it, and a write takes effect once if its request reached the core
+       and not at all otherwise. It is never repeated.
+   * - ``reg_req`` still high when ``reg_rst_n`` ends
+     - a request that the port had taken before the reset is not taken again,
+       and the port waits until ``reg_req`` has been low for a cycle
    * - a request in the first ``reg_clk`` cycle after ``reg_rst_n`` ends
      - sampled in that cycle and served normally
    * - an access in the first core cycle after ``rst_n`` ends

@@ -29,7 +29,18 @@ module reg_port (
     assign reg_ack = ~reg_ack_n;
     assign reg_rdata = ~reg_rdata_n;
 
-    wire take = reg_req & ~request & ~reg_ack & ~done_seen;
+    // A request that the port had taken or acknowledged when its reset came is not taken
+    // again while reg_req stays high, so that an access cut by the reset is never repeated.
+    reg         stale;
+
+    always @(posedge reg_clk) begin
+        if (!reg_req)
+            stale <= 1'b0;
+        else if (!port_rst_n && (request || reg_ack))
+            stale <= 1'b1;
+    end
+
+    wire take = reg_req & ~request & ~reg_ack & ~done_seen & ~stale;
     wire finish = request & done_seen;
 
     always @(posedge reg_clk) begin
@@ -85,7 +96,19 @@ module reg_port (
         .q     (request_seen)
     );
 
-    assign access_start = request_seen & ~busy & ~done;
+    // After a core reset the request level can still be up for an access whose acknowledge
+    // the port took before the reset, until the port withdraws it three reg_clk cycles later.
+    // Requests wait 31 cycles after the reset, so that such an access is not served again.
+    reg  [4:0] settle;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            settle <= 5'd31;
+        else if (settle != 5'd0)
+            settle <= settle - 5'd1;
+    end
+
+    assign access_start = request_seen & ~busy & ~done & (settle == 5'd0);
 
     always @(posedge clk) begin
         if (!rst_n)

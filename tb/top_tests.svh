@@ -528,6 +528,191 @@
         end
     endtask
 
+    // registers that the traffic of the reset test leaves alone
+    function automatic logic [15:0] spare_register(input int k);
+        case (k % 6)
+            0: return channel_address(2, 4);
+            1: return tile_address(4, 5);
+            2: return channel_address(3, 4);
+            3: return tile_address(5, 2);
+            4: return tile_address(6, 6);
+            default: return tile_address(7, 3);
+        endcase
+    endfunction
+
+    function automatic logic [31:0] held_value(input logic [15:0] addr);
+        if (addr[15])
+            return channel_written[addr[5:4]][addr[3:0]];
+        return tile_written[addr[14:12]][addr[7:0]];
+    endfunction
+
+    function automatic void note_value(input logic [15:0] addr, input logic [31:0] value);
+        if (addr[15])
+            channel_written[addr[5:4]][addr[3:0]] = value;
+        else
+            tile_written[addr[14:12]][addr[7:0]] = value;
+    endfunction
+
+    // an access that the model is not told of, for the caller to judge
+    task automatic bare_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                               output logic [31:0] rdata);
+        int waited = 0;
+        request(write, addr, data, 1'b0);
+        do begin
+            @(negedge reg_clk);
+            if (++waited > REG_TIMEOUT)
+                fail($sformatf("no reg_ack for 0x%04h", addr));
+        end while (reg_ack !== 1'b1);
+        rdata = reg_rdata;
+        finish_access(0);
+    endtask
+
+    // reg_ack latency of an undisturbed access, seen at the ports
+    realtime ack_latency = 0.0;
+
+    task automatic measure_ack_latency(input logic [15:0] addr);
+        realtime start;
+        logic [31:0] data;
+        request(1'b0, addr, 32'd0, 1'b1);
+        start = $realtime;
+        @(posedge reg_ack);
+        ack_latency = $realtime - start;
+        await_ack(data);
+        finish_access(0);
+    endtask
+
+    // where in the handshake a cut landed, by its time from the rise of reg_req
+    int cut_phases [string];
+
+    function automatic void count_phase(input string kind, input int phase, input real offset_ns);
+        string name;
+        if (phase == 1)
+            name = "reg_ack high";
+        else if (phase == 2)
+            name = "reg_req falling";
+        else if (offset_ns < reg_period_ns / 2.0)
+            name = "request rising";
+        else if (offset_ns < ack_latency - 2.0 * reg_period_ns)
+            name = "taken or core busy";
+        else if (offset_ns < ack_latency)
+            name = "completion crossing";
+        else
+            name = "reg_ack rising";
+        name = {kind, ": ", name};
+        cut_phases[name] = cut_phases.exists(name) ? cut_phases[name] + 1 : 1;
+    endfunction
+
+    // A register-port reset cuts an access at a phase of its handshake (0: offset_ns after
+    // reg_req rises, 1: while reg_ack is high, 2: after reg_req falls). The cut access is
+    // lost: a write has taken effect once or not at all, and nothing is acknowledged for it.
+    // With held set, reg_req stays up through the reset and falls after it. Otherwise the next
+    // access is requested in the first reg_clk cycle after the reset ends.
+    task automatic port_cut(input int k, input int phase, input real offset_ns, input bit held);
+        logic [15:0] addr = spare_register(k);
+        logic [31:0] kept = held_value(addr);
+        logic [31:0] value = own_value() & 32'hffff;
+        logic [31:0] data;
+        bit cut_write = k % 3 != 1;
+
+        request(cut_write, addr, value, 1'b0);
+        if (phase > 0) begin
+            do
+                @(negedge reg_clk);
+            while (reg_ack !== 1'b1);
+            if (phase == 1)
+                repeat (k % 3)
+                    @(negedge reg_clk);
+            else
+                reg_req = 1'b0;
+        end
+        #(offset_ns);
+        count_phase("port reset", phase, offset_ns);
+        reg_rst_n = 1'b0;
+        reg_reset_edges = 0;
+        discard_access();
+        if (held && phase < 2)
+            reg_req = 1'b1;
+        repeat (4)
+            @(posedge reg_clk);
+        reg_reset_release();
+
+        if (held) begin
+            repeat (2 + 3 * (k % 3))
+                @(negedge reg_clk);
+            reg_req = 1'b0;
+            repeat (6)
+                @(negedge reg_clk);
+        end
+
+        // a write that repeats late, or an acknowledge left over from the cut, shows here
+        if (k % 2 == 0 || held) begin
+            value = own_value() & 32'hffff;
+            write_reg(addr, value);
+            note_value(addr, value);
+            read_expect(addr, value);
+        end else begin
+            read_expect(ID_ADDRESS, ID_VALUE);
+            bare_access(1'b0, addr, 32'd0, data);
+            if (data !== kept && !(cut_write && data === value))
+                fail($sformatf("0x%04h reads 0x%08h after a cut %s of 0x%08h, it held 0x%08h",
+                               addr, data, cut_write ? "write" : "read", value, kept));
+            note_value(addr, data);
+        end
+    endtask
+
+    // A core reset lands at a phase of an access. The port keeps its request, so the access is
+    // served after the reset unless it was acknowledged, and the model decides which.
+    task automatic core_cut(input int k, input int phase, input real offset_ns, input int length);
+        logic [15:0] addr = spare_register(k);
+        logic [31:0] value = own_value() & 32'hffff;
+        logic [31:0] data;
+
+        request(k % 4 != 3, addr, value, 1'b1);
+        if (phase > 0) begin
+            await_ack(data);
+            if (phase == 2) begin
+                @(negedge reg_clk);
+                reg_req = 1'b0;
+            end
+        end
+        #(offset_ns);
+        count_phase("core reset", phase, offset_ns);
+        rst_n = 1'b0;
+        core_reset_edges = 0;
+        delta_known = 1'b0;
+        fork
+            begin
+                repeat (length)
+                    @(posedge clk);
+                core_reset_release();
+            end
+            begin
+                if (phase == 0)
+                    await_ack(data);
+                if (phase < 2) begin
+                    finish_access(k % 3);
+                end else begin
+                    while (reg_ack !== 1'b0)
+                        @(negedge reg_clk);
+                    access_open = 1'b0;
+                    ack_low_time = $realtime;
+                end
+            end
+        join
+        forget_configuration();
+
+        // the model tells whether the cut write was served after the reset
+        if (k % 4 == 1) begin
+            value = own_value() & 32'hffff;
+            write_reg(addr, value);
+            note_value(addr, value);
+            read_expect(addr, value);
+        end else begin
+            read_reg(addr, data);
+            note_value(addr, data);
+        end
+    endtask
+
     task automatic test_resets();
         logic [31:0] data;
         logic [15:0] addr;
@@ -686,10 +871,28 @@
         reg_reset_release();
         read_expect(channel_address(2, 2), 32'd99);
 
-        wait_cycles(500);
+        // register-port resets at every phase of an access, in traffic
+        measure_ack_latency(spare_register(0));
+        $display("reg_ack %0.1f ns after reg_req", ack_latency);
+        for (int k = 0; 3.1 * k < ack_latency + 6.0; k++)
+            port_cut(k, 0, 0.7 + 3.1 * k, k % 4 == 3);
+        for (int k = 0; k < 4; k++) begin
+            port_cut(k, 1, 0.6 + 2.9 * k, k % 2 == 1);
+            port_cut(k, 2, 0.6 + 3.7 * k, 1'b0);
+        end
         for (int c = 0; c < 2; c++)
             if (triggers[c] < 20)
                 fail($sformatf("channel %0d: only %0d triggers checked", c, triggers[c]));
+
+        // core resets at every phase, short ones and ones that outlast the acknowledge crossing
+        for (int k = 0; 3.1 * k < ack_latency + 6.0; k++)
+            core_cut(k, 0, 0.7 + 3.1 * k, k % 2 ? pick(30, 60) : pick(4, 8));
+        for (int k = 0; k < 4; k++) begin
+            core_cut(k, 1, 0.6 + 2.9 * k, k % 2 ? pick(30, 60) : pick(4, 8));
+            core_cut(k, 2, 0.6 + 3.7 * k, k % 2 ? pick(30, 60) : pick(4, 8));
+        end
+        foreach (cut_phases[name])
+            $display("%s: %0d cuts", name, cut_phases[name]);
         finish_run();
     endtask
 

@@ -27,6 +27,9 @@ module top_model (
     localparam logic [31:0] ID = 32'h5452_4701;
     localparam int TOP_STAGES = 7;
 
+    // core cycles after a core reset before a request is served
+    localparam int RESET_GUARD = 31;
+
     // triggers of a channel are exact for samples entering 16 cycles after the arming
     // acknowledge, which reach the pins 13 cycles later
     localparam int ARM_BOUND = 29;
@@ -119,6 +122,7 @@ module top_model (
     logic        close_seen = 1'b0;
     logic        open = 1'b0;
     logic        performed = 1'b0;
+    int          guard = 0;
     logic        busy = 1'b0;
     int          busy_tile = 0;
     logic        req_write = 1'b0;
@@ -266,12 +270,12 @@ module top_model (
         end
 
         if (!core_ready) begin
-            // a core reset clears the configuration, and an access not yet
-            // acknowledged is performed again afterwards
+            // A core reset clears the configuration, and an access not yet acknowledged is
+            // performed again once the core has waited out the acknowledge crossing. A result
+            // from before the reset stays, because its acknowledge may still reach reg_ack.
             performed = 1'b0;
             busy = 1'b0;
-            access_done <= 1'b0;
-            access_rdata <= 32'd0;
+            guard = RESET_GUARD;
             count = 48'd0;
             cleared = 1'b0;
             open_disturb = 4'd0;
@@ -314,7 +318,9 @@ module top_model (
             end
 
             // access, at the transaction level
-            if (open && !performed && !busy && tile_rst_n) begin
+            if (guard > 0)
+                guard--;
+            if (open && !performed && !busy && tile_rst_n && guard == 0) begin
                 target = req_addr[15:12];
                 value = 32'd0;
                 if (target <= 4'd7 && req_addr[11:8] == 4'd0) begin
