@@ -906,6 +906,19 @@
         end
     endfunction
 
+    // the same, with gap cycles between the words
+    function automatic void put_gapped(input int t, input int samples [$], input int per_mille);
+        int at = 0;
+        logic [63:0] word;
+        for (int w = 0; w * 8 < samples.size(); w++) begin
+            while (chance(per_mille))
+                put_band(at++, t, noise64(), 1'b0);
+            for (int k = 0; k < 8; k++)
+                word[8*k +: 8] = 8'(w * 8 + k < samples.size() ? samples[w*8 + k] : samples[samples.size() - 1]);
+            put_band(at++, t, word);
+        end
+    endfunction
+
     function automatic void append_run(inout int samples [$], input int value, input int count);
         repeat (count)
             samples.push_back(value);
@@ -918,6 +931,32 @@
                 program_channel(c);
             end
         wait_cycles(30);
+    endtask
+
+    task automatic gapped_runts(input logic [3:0] channels);
+        int samples [$];
+        longint earlier [4];
+        for (int c = 0; c < 4; c++)
+            earlier[c] = triggers[c];
+        for (int c = 0; c < 4; c++)
+            if (channels[c]) begin
+                samples.delete();
+                append_run(samples, -90, 20);
+                for (int w = 1; w <= 7 + 2*c; w++) begin
+                    append_run(samples, -30, w);
+                    append_run(samples, -90, 10);
+                    append_run(samples, 50, 10);
+                    append_run(samples, -30, w);
+                    append_run(samples, 50, 10);
+                    append_run(samples, -90, 10);
+                end
+                put_gapped(2*c, samples, 350);
+                put_gapped(2*c + 1, samples, 350);
+            end
+        play_timeline();
+        for (int c = 0; c < 4; c++)
+            if (channels[c] && triggers[c] - earlier[c] < 4)
+                fail($sformatf("channel %0d: only %0d runt triggers checked across gaps", c, triggers[c] - earlier[c]));
     endtask
 
     task automatic test_hits();
@@ -1037,6 +1076,10 @@
         end
         play_timeline();
 
+        // runts of both signs with band gaps while their widths are counted. A gap that is
+        // counted as samples moves a width below the limit to above it.
+        gapped_runts(4'b0111);
+
         // end of the long pulse on channel 3
         while (bench_cycle - pulse_start < 8200)
             @(posedge clk);
@@ -1047,6 +1090,10 @@
         for (int c = 0; c < 4; c++)
             if (triggers[c] < (c == 3 ? 4 : 100))
                 fail($sformatf("channel %0d: only %0d triggers checked", c, triggers[c]));
+
+        // the same runts on channel 3 once its long pulse is over
+        select_machine(4'b1000, 3);
+        gapped_runts(4'b1000);
         finish_run();
     endtask
 
