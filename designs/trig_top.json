@@ -61,12 +61,12 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
+      "+test=random +seed=1 +reg_period_ns=2.5",
       "+test=random +seed=2 +channels=3 +rounds=2 +reg_phase_ns=7.1013",
-      "+test=registers +reg_period_ns=2.5",
+      "+test=registers +reg_period_ns=1.25",
       "+test=resets",
-      "+test=hits",
-      "+test=refine"
+      "+test=hits +reg_period_ns=2.5",
+      "+test=refine +reg_period_ns=2.5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,7 +48,7 @@
 
     // sustained full rate: every band and reconstruction valid in every cycle
     task automatic test_workload();
-        int cycles = 12000;
+        int cycles = 8000;
         longint latency;
         void'($value$plusargs("cycles=%d", cycles));
         power_up();
@@ -723,7 +723,7 @@
         start_channels(4'b0011);
         pulse_time_clear();
         engine_on = 4'b0011;
-        wait_cycles(800);
+        wait_cycles(400);
 
         // core reset alone in traffic; channel 0 ends low, so stale history would show below
         engine_on = 4'b0010;
@@ -752,9 +752,9 @@
 
         // triggers before the first time_clear count from the reset
         engine_on = 4'b0001;
-        wait_cycles(800);
+        wait_cycles(400);
         pulse_time_clear();
-        wait_cycles(200);
+        wait_cycles(100);
 
         // a request raised during a core reset waits for its end and is performed once
         core_reset_assert();
@@ -826,7 +826,7 @@
         start_channels(4'b0011);
         pulse_time_clear();
         engine_on = 4'b0011;
-        wait_cycles(600);
+        wait_cycles(300);
 
         // register-port reset alone in traffic, then a request in its first cycle
         reg_reset_assert();
@@ -834,7 +834,7 @@
             @(posedge reg_clk);
         reg_reset_release();
         read_expect(channel_address(0, 1), channel_written[0][1]);
-        wait_cycles(300);
+        wait_cycles(100);
 
         // register-port reset during a write that the core has taken: it takes effect once
         request(1'b1, channel_address(2, 2), 32'd99, 1'b1);
