@@ -906,13 +906,22 @@
         end
     endfunction
 
-    // the same, with gap cycles between the words
-    function automatic void put_gapped(input int t, input int samples [$], input int per_mille);
+    // low at sample 0, and at 1 unless single, undecided up to sample p and high from there
+    function automatic logic [63:0] late_rise(input int p, input bit single);
+        logic [63:0] word;
+        for (int k = 0; k < 8; k++)
+            word[8*k +: 8] = 8'(k >= p ? 50 : (k == 0 || (k == 1 && !single)) ? -50 : 0);
+        return word;
+    endfunction
+
+    // the same, with one or two gap cycles between words
+    function automatic void put_gapped(input int t, input int samples [$]);
         int at = 0;
         logic [63:0] word;
         for (int w = 0; w * 8 < samples.size(); w++) begin
-            while (chance(per_mille))
-                put_band(at++, t, noise64(), 1'b0);
+            if (w > 0)
+                repeat (chance(250) ? 2 : 1)
+                    put_band(at++, t, noise64(), 1'b0);
             for (int k = 0; k < 8; k++)
                 word[8*k +: 8] = 8'(w * 8 + k < samples.size() ? samples[w*8 + k] : samples[samples.size() - 1]);
             put_band(at++, t, word);
@@ -921,6 +930,13 @@
 
     function automatic void append_run(inout int samples [$], input int value, input int count);
         repeat (count)
+            samples.push_back(value);
+    endfunction
+
+    // at least count samples, and more until the next one is sample phase of a word
+    function automatic void append_to(inout int samples [$], input int value, input int count, input int phase);
+        append_run(samples, value, count);
+        while (samples.size() % 8 != phase)
             samples.push_back(value);
     endfunction
 
@@ -941,17 +957,17 @@
         for (int c = 0; c < 4; c++)
             if (channels[c]) begin
                 samples.delete();
-                append_run(samples, -90, 20);
                 for (int w = 1; w <= 7 + 2*c; w++) begin
+                    append_to(samples, -90, 10, (8 - w / 2) % 8);
                     append_run(samples, -30, w);
                     append_run(samples, -90, 10);
-                    append_run(samples, 50, 10);
+                    append_to(samples, 50, 10, (8 - w / 2) % 8);
                     append_run(samples, -30, w);
                     append_run(samples, 50, 10);
-                    append_run(samples, -90, 10);
                 end
-                put_gapped(2*c, samples, 350);
-                put_gapped(2*c + 1, samples, 350);
+                append_run(samples, -90, 10);
+                put_gapped(2*c, samples);
+                put_gapped(2*c + 1, samples);
             end
         play_timeline();
         for (int c = 0; c < 4; c++)
@@ -1000,6 +1016,15 @@
             put_band(200, 2*c + 1, band_step(-50, 50, 4));
             put_band(214 + c, 2*c, band_step(-50, 50, 2));
         end
+
+        // both bands decide low in the first one or two samples of a word, stay undecided and
+        // rise at sample p, so that the state before p comes through the decision prefix
+        for (int c = 0; c < 4; c++)
+            for (int p = 2; p < 8; p++)
+                for (int b = 0; b < 2; b++) begin
+                    put_band(250 + 60*(p - 2) + 30*b, 2*c, late_rise(p, b));
+                    put_band(250 + 60*(p - 2) + 30*b, 2*c + 1, late_rise(p, b));
+                end
         play_timeline();
 
         // channel 3 holds a high level for 8200 cycles, so that its width counter saturates
@@ -1076,8 +1101,8 @@
         end
         play_timeline();
 
-        // runts of both signs with band gaps while their widths are counted. A gap that is
-        // counted as samples moves a width below the limit to above it.
+        // runts of both signs with gaps between all band words, each runt across a word
+        // boundary. A gap that is counted as samples moves a width below the limit to above it.
         gapped_runts(4'b0111);
 
         // end of the long pulse on channel 3
