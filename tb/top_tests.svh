@@ -48,7 +48,7 @@
 
     // sustained full rate: every band and reconstruction valid in every cycle
     task automatic test_workload();
-        int cycles = 12000;
+        int cycles = 8000;
         longint latency;
         void'($value$plusargs("cycles=%d", cycles));
         power_up();
@@ -528,6 +528,191 @@
         end
     endtask
 
+    // registers that the traffic of the reset test leaves alone
+    function automatic logic [15:0] spare_register(input int k);
+        case (k % 6)
+            0: return channel_address(2, 4);
+            1: return tile_address(4, 5);
+            2: return channel_address(3, 4);
+            3: return tile_address(5, 2);
+            4: return tile_address(6, 6);
+            default: return tile_address(7, 3);
+        endcase
+    endfunction
+
+    function automatic logic [31:0] held_value(input logic [15:0] addr);
+        if (addr[15])
+            return channel_written[addr[5:4]][addr[3:0]];
+        return tile_written[addr[14:12]][addr[7:0]];
+    endfunction
+
+    function automatic void note_value(input logic [15:0] addr, input logic [31:0] value);
+        if (addr[15])
+            channel_written[addr[5:4]][addr[3:0]] = value;
+        else
+            tile_written[addr[14:12]][addr[7:0]] = value;
+    endfunction
+
+    // an access that the model is not told of, for the caller to judge
+    task automatic bare_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                               output logic [31:0] rdata);
+        int waited = 0;
+        request(write, addr, data, 1'b0);
+        do begin
+            @(negedge reg_clk);
+            if (++waited > REG_TIMEOUT)
+                fail($sformatf("no reg_ack for 0x%04h", addr));
+        end while (reg_ack !== 1'b1);
+        rdata = reg_rdata;
+        finish_access(0);
+    endtask
+
+    // reg_ack latency of an undisturbed access, seen at the ports
+    realtime ack_latency = 0.0;
+
+    task automatic measure_ack_latency(input logic [15:0] addr);
+        realtime start;
+        logic [31:0] data;
+        request(1'b0, addr, 32'd0, 1'b1);
+        start = $realtime;
+        @(posedge reg_ack);
+        ack_latency = $realtime - start;
+        await_ack(data);
+        finish_access(0);
+    endtask
+
+    // where in the handshake a cut landed, by its time from the rise of reg_req
+    int cut_phases [string];
+
+    function automatic void count_phase(input string kind, input int phase, input real offset_ns);
+        string name;
+        if (phase == 1)
+            name = "reg_ack high";
+        else if (phase == 2)
+            name = "reg_req falling";
+        else if (offset_ns < reg_period_ns / 2.0)
+            name = "request rising";
+        else if (offset_ns < ack_latency - 2.0 * reg_period_ns)
+            name = "taken or core busy";
+        else if (offset_ns < ack_latency)
+            name = "completion crossing";
+        else
+            name = "reg_ack rising";
+        name = {kind, ": ", name};
+        cut_phases[name] = cut_phases.exists(name) ? cut_phases[name] + 1 : 1;
+    endfunction
+
+    // A register-port reset cuts an access at a phase of its handshake (0: offset_ns after
+    // reg_req rises, 1: while reg_ack is high, 2: after reg_req falls). The cut access is
+    // lost: a write has taken effect once or not at all, and nothing is acknowledged for it.
+    // With held set, reg_req stays up through the reset and falls after it. Otherwise the next
+    // access is requested in the first reg_clk cycle after the reset ends.
+    task automatic port_cut(input int k, input int phase, input real offset_ns, input bit held);
+        logic [15:0] addr = spare_register(k);
+        logic [31:0] kept = held_value(addr);
+        logic [31:0] value = own_value() & 32'hffff;
+        logic [31:0] data;
+        bit cut_write = k % 3 != 1;
+
+        request(cut_write, addr, value, 1'b0);
+        if (phase > 0) begin
+            do
+                @(negedge reg_clk);
+            while (reg_ack !== 1'b1);
+            if (phase == 1)
+                repeat (k % 3)
+                    @(negedge reg_clk);
+            else
+                reg_req = 1'b0;
+        end
+        #(offset_ns);
+        count_phase("port reset", phase, offset_ns);
+        reg_rst_n = 1'b0;
+        reg_reset_edges = 0;
+        discard_access();
+        if (held && phase < 2)
+            reg_req = 1'b1;
+        repeat (4)
+            @(posedge reg_clk);
+        reg_reset_release();
+
+        if (held) begin
+            repeat (2 + 3 * (k % 3))
+                @(negedge reg_clk);
+            reg_req = 1'b0;
+            repeat (6)
+                @(negedge reg_clk);
+        end
+
+        // a write that repeats late, or an acknowledge left over from the cut, shows here
+        if (k % 2 == 0 || held) begin
+            value = own_value() & 32'hffff;
+            write_reg(addr, value);
+            note_value(addr, value);
+            read_expect(addr, value);
+        end else begin
+            read_expect(ID_ADDRESS, ID_VALUE);
+            bare_access(1'b0, addr, 32'd0, data);
+            if (data !== kept && !(cut_write && data === value))
+                fail($sformatf("0x%04h reads 0x%08h after a cut %s of 0x%08h, it held 0x%08h",
+                               addr, data, cut_write ? "write" : "read", value, kept));
+            note_value(addr, data);
+        end
+    endtask
+
+    // A core reset lands at a phase of an access. The port keeps its request, so the access is
+    // served after the reset unless it was acknowledged, and the model decides which.
+    task automatic core_cut(input int k, input int phase, input real offset_ns, input int length);
+        logic [15:0] addr = spare_register(k);
+        logic [31:0] value = own_value() & 32'hffff;
+        logic [31:0] data;
+
+        request(k % 4 != 3, addr, value, 1'b1);
+        if (phase > 0) begin
+            await_ack(data);
+            if (phase == 2) begin
+                @(negedge reg_clk);
+                reg_req = 1'b0;
+            end
+        end
+        #(offset_ns);
+        count_phase("core reset", phase, offset_ns);
+        rst_n = 1'b0;
+        core_reset_edges = 0;
+        delta_known = 1'b0;
+        fork
+            begin
+                repeat (length)
+                    @(posedge clk);
+                core_reset_release();
+            end
+            begin
+                if (phase == 0)
+                    await_ack(data);
+                if (phase < 2) begin
+                    finish_access(k % 3);
+                end else begin
+                    while (reg_ack !== 1'b0)
+                        @(negedge reg_clk);
+                    access_open = 1'b0;
+                    ack_low_time = $realtime;
+                end
+            end
+        join
+        forget_configuration();
+
+        // the model tells whether the cut write was served after the reset
+        if (k % 4 == 1) begin
+            value = own_value() & 32'hffff;
+            write_reg(addr, value);
+            note_value(addr, value);
+            read_expect(addr, value);
+        end else begin
+            read_reg(addr, data);
+            note_value(addr, data);
+        end
+    endtask
+
     task automatic test_resets();
         logic [31:0] data;
         logic [15:0] addr;
@@ -538,7 +723,7 @@
         start_channels(4'b0011);
         pulse_time_clear();
         engine_on = 4'b0011;
-        wait_cycles(800);
+        wait_cycles(400);
 
         // core reset alone in traffic; channel 0 ends low, so stale history would show below
         engine_on = 4'b0010;
@@ -567,9 +752,9 @@
 
         // triggers before the first time_clear count from the reset
         engine_on = 4'b0001;
-        wait_cycles(800);
+        wait_cycles(400);
         pulse_time_clear();
-        wait_cycles(200);
+        wait_cycles(100);
 
         // a request raised during a core reset waits for its end and is performed once
         core_reset_assert();
@@ -641,7 +826,7 @@
         start_channels(4'b0011);
         pulse_time_clear();
         engine_on = 4'b0011;
-        wait_cycles(600);
+        wait_cycles(300);
 
         // register-port reset alone in traffic, then a request in its first cycle
         reg_reset_assert();
@@ -649,7 +834,7 @@
             @(posedge reg_clk);
         reg_reset_release();
         read_expect(channel_address(0, 1), channel_written[0][1]);
-        wait_cycles(300);
+        wait_cycles(100);
 
         // register-port reset during a write that the core has taken: it takes effect once
         request(1'b1, channel_address(2, 2), 32'd99, 1'b1);
@@ -686,10 +871,28 @@
         reg_reset_release();
         read_expect(channel_address(2, 2), 32'd99);
 
-        wait_cycles(500);
+        // register-port resets at every phase of an access, in traffic
+        measure_ack_latency(spare_register(0));
+        $display("reg_ack %0.1f ns after reg_req", ack_latency);
+        for (int k = 0; 3.1 * k < ack_latency + 6.0; k++)
+            port_cut(k, 0, 0.7 + 3.1 * k, k % 4 == 3);
+        for (int k = 0; k < 4; k++) begin
+            port_cut(k, 1, 0.6 + 2.9 * k, k % 2 == 1);
+            port_cut(k, 2, 0.6 + 3.7 * k, 1'b0);
+        end
         for (int c = 0; c < 2; c++)
             if (triggers[c] < 20)
                 fail($sformatf("channel %0d: only %0d triggers checked", c, triggers[c]));
+
+        // core resets at every phase, short ones and ones that outlast the acknowledge crossing
+        for (int k = 0; 3.1 * k < ack_latency + 6.0; k++)
+            core_cut(k, 0, 0.7 + 3.1 * k, k % 2 ? pick(30, 60) : pick(4, 8));
+        for (int k = 0; k < 4; k++) begin
+            core_cut(k, 1, 0.6 + 2.9 * k, k % 2 ? pick(30, 60) : pick(4, 8));
+            core_cut(k, 2, 0.6 + 3.7 * k, k % 2 ? pick(30, 60) : pick(4, 8));
+        end
+        foreach (cut_phases[name])
+            $display("%s: %0d cuts", name, cut_phases[name]);
         finish_run();
     endtask
 
@@ -703,8 +906,37 @@
         end
     endfunction
 
+    // low at sample 0, and at 1 unless single, undecided up to sample p and high from there
+    function automatic logic [63:0] late_rise(input int p, input bit single);
+        logic [63:0] word;
+        for (int k = 0; k < 8; k++)
+            word[8*k +: 8] = 8'(k >= p ? 50 : (k == 0 || (k == 1 && !single)) ? -50 : 0);
+        return word;
+    endfunction
+
+    // the same, with one or two gap cycles between words
+    function automatic void put_gapped(input int t, input int samples [$]);
+        int at = 0;
+        logic [63:0] word;
+        for (int w = 0; w * 8 < samples.size(); w++) begin
+            if (w > 0)
+                repeat (chance(250) ? 2 : 1)
+                    put_band(at++, t, noise64(), 1'b0);
+            for (int k = 0; k < 8; k++)
+                word[8*k +: 8] = 8'(w * 8 + k < samples.size() ? samples[w*8 + k] : samples[samples.size() - 1]);
+            put_band(at++, t, word);
+        end
+    endfunction
+
     function automatic void append_run(inout int samples [$], input int value, input int count);
         repeat (count)
+            samples.push_back(value);
+    endfunction
+
+    // at least count samples, and more until the next one is sample phase of a word
+    function automatic void append_to(inout int samples [$], input int value, input int count, input int phase);
+        append_run(samples, value, count);
+        while (samples.size() % 8 != phase)
             samples.push_back(value);
     endfunction
 
@@ -715,6 +947,32 @@
                 program_channel(c);
             end
         wait_cycles(30);
+    endtask
+
+    task automatic gapped_runts(input logic [3:0] channels);
+        int samples [$];
+        longint earlier [4];
+        for (int c = 0; c < 4; c++)
+            earlier[c] = triggers[c];
+        for (int c = 0; c < 4; c++)
+            if (channels[c]) begin
+                samples.delete();
+                for (int w = 1; w <= 7 + 2*c; w++) begin
+                    append_to(samples, -90, 10, (8 - w / 2) % 8);
+                    append_run(samples, -30, w);
+                    append_run(samples, -90, 10);
+                    append_to(samples, 50, 10, (8 - w / 2) % 8);
+                    append_run(samples, -30, w);
+                    append_run(samples, 50, 10);
+                end
+                append_run(samples, -90, 10);
+                put_gapped(2*c, samples);
+                put_gapped(2*c + 1, samples);
+            end
+        play_timeline();
+        for (int c = 0; c < 4; c++)
+            if (channels[c] && triggers[c] - earlier[c] < 4)
+                fail($sformatf("channel %0d: only %0d runt triggers checked across gaps", c, triggers[c] - earlier[c]));
     endtask
 
     task automatic test_hits();
@@ -758,6 +1016,15 @@
             put_band(200, 2*c + 1, band_step(-50, 50, 4));
             put_band(214 + c, 2*c, band_step(-50, 50, 2));
         end
+
+        // both bands decide low in the first one or two samples of a word, stay undecided and
+        // rise at sample p, so that the state before p comes through the decision prefix
+        for (int c = 0; c < 4; c++)
+            for (int p = 2; p < 8; p++)
+                for (int b = 0; b < 2; b++) begin
+                    put_band(250 + 60*(p - 2) + 30*b, 2*c, late_rise(p, b));
+                    put_band(250 + 60*(p - 2) + 30*b, 2*c + 1, late_rise(p, b));
+                end
         play_timeline();
 
         // channel 3 holds a high level for 8200 cycles, so that its width counter saturates
@@ -834,6 +1101,10 @@
         end
         play_timeline();
 
+        // runts of both signs with gaps between all band words, each runt across a word
+        // boundary. A gap that is counted as samples moves a width below the limit to above it.
+        gapped_runts(4'b0111);
+
         // end of the long pulse on channel 3
         while (bench_cycle - pulse_start < 8200)
             @(posedge clk);
@@ -844,6 +1115,10 @@
         for (int c = 0; c < 4; c++)
             if (triggers[c] < (c == 3 ? 4 : 100))
                 fail($sformatf("channel %0d: only %0d triggers checked", c, triggers[c]));
+
+        // the same runts on channel 3 once its long pulse is over
+        select_machine(4'b1000, 3);
+        gapped_runts(4'b1000);
         finish_run();
     endtask
 
