@@ -394,7 +394,8 @@ Requests on one resource
    * - a request in the first ``reg_clk`` cycle after ``reg_rst_n`` ends
      - sampled in that cycle and served normally
    * - an access in the first core cycle after ``rst_n`` ends
-     - served normally
+     - served once, after the first 31 core cycles out of reset, as a
+       pending request
    * - ``time_clear`` and a trigger in the same cycle
      - samples that entered before the clear keep their old cycle numbers;
        band samples entering in the cycle of ``time_clear`` are cycle 0

@@ -344,7 +344,11 @@ channel and the core's acknowledge. A request that is pending is performed
 after the core leaves reset and then acknowledged, so it takes effect exactly
 once on the reset configuration. An access that was acknowledged before the
 reset is not repeated. While the core is in reset, and while ``reg_rst_n`` is
-low, no access is acknowledged.
+low, no access is acknowledged, with one exception: an acknowledge that
+``reg_clk`` has already sampled when ``rst_n`` is asserted still raises
+``reg_ack`` within three ``reg_clk`` cycles. The core takes no request in its
+first 31 cycles out of reset, the time in which the port withdraws a request
+whose acknowledge it took before the reset.
 
 A register-port reset alone (``reg_rst_n``) clears ``reg_ack`` and the pending
 request. An access that the core has already started completes, and its
