@@ -1,48 +1,70 @@
-# continuous integration: function checks, the tile's flow through global
-# placement with its equivalence, early sign-off of both levels and the
-# floorplan check; every step runs, and the summary fails on any miss
+# continuous integration: every step runs, and the summary fails on any miss
 CI_DIR = build/ci
-CI_STEPS = tile-function top-function tile-flow tile-equiv tile-early top-early tile-fourstate top-fourstate tile-floorplan
+CI_STEPS = tile-function top-function tile-flow tile-equiv tile-early tile-views top-early tile-fourstate top-fourstate tile-floorplan
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+# cores and threads
+# Each step is held to CI_STEP_CORES threads. The other steps get one lane of 4 threads for every 8
+# cores, and the top's function check, the longest step by far, gets the rest. Below 8 cores the steps
+# run one at a time.
+CI_CORES ?= $(shell nproc)
+CI_LANES := $(shell echo $$(( $(CI_CORES) >= 8 ? $(CI_CORES) / 8 : 0 )))
+CI_STEP_CORES := $(shell echo $$(( $(CI_CORES) < 4 ? $(CI_CORES) : 4 )))
+CI_TOP_FUNCTION_CORES := $(shell echo $$(( $(CI_CORES) - 4 * $(CI_LANES) )))
+CI_JOBS := $(shell echo $$(( 1 + $(CI_LANES) )))
+
+# the order in which free jobs take the steps: the tile's flow first, since three steps wait for it
+CI_START_ORDER = top-function tile-flow tile-views top-early tile-equiv tile-early tile-floorplan tile-function top-fourstate tile-fourstate
+
+# The tile is laid out through global placement. The top is synthesized and checked early against
+# views of that placed tile, which are kept apart from the signed-off views, as is the top's netlist.
+CI_TILE_STAGE = gplace
+CI_TILE_DIR = $(CI_DIR)/trig_tile
+CI_TILE_VIEWS = $(CI_TILE_DIR)/views
+CI_TOP_DIR = $(CI_DIR)/trig_top
+# the routed tile's clock insertion a corner in ps, midway between the min and max tree paths of
+# its signed-off views at a 40 ps clock slew
+CI_TILE_INSERTION = SS:151 TT:113 FF:91
+
+.PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
 
 ci:
 	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/*.result
+	@echo "$(CI_CORES) cores: $(CI_JOBS) steps at a time, $(CI_STEP_CORES) threads a step, $(CI_TOP_FUNCTION_CORES) for top-function"
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps || true
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
-	        passed=$$((passed + 1)); verdict=PASS; \
-	    else \
-	        failed=$$((failed + 1)); verdict=FAIL; \
-	    fi; \
-	    echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
-	    grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' $(CI_DIR)/$$step.log | sed 's/^/    /' | head -20; \
-	    if [ $$verdict = FAIL ]; then tail -15 $(CI_DIR)/$$step.log | sed 's/^/    /'; fi; \
+	    verdict=$$(cut -d' ' -f1 $(CI_DIR)/$$step.result 2>/dev/null); \
+	    if [ "$$verdict" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); verdict=FAIL; fi; \
+	    echo "$$(cat $(CI_DIR)/$$step.result 2>/dev/null || echo "FAIL $$step (no result)")"; \
+	    grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' $(CI_DIR)/$$step.log 2>/dev/null | sed 's/^/    /' | head -20; \
+	    if [ $$verdict = FAIL ]; then tail -15 $(CI_DIR)/$$step.log 2>/dev/null | sed 's/^/    /'; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+ci-steps: $(patsubst %,$(CI_DIR)/%.result,$(CI_START_ORDER))
+
+# A step's sub-make runs with -j 1, so that flow targets named together never run at once.
+$(CI_DIR)/%.result:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j 1 ci-$* > $(CI_DIR)/$*.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict $* ($$(( $$(date +%s) - start )) s)" > $@; \
+	echo "$$(date +%T) $$(cat $@)"
+
+$(patsubst %,$(CI_DIR)/%.result,tile-equiv tile-early tile-views tile-floorplan): $(CI_DIR)/tile-flow.result
+$(CI_DIR)/top-early.result: $(CI_DIR)/tile-views.result
+
+# a step that waits for another fails when that one did
+ci_needs = @if [ -f $(CI_DIR)/$(1).result ] && ! grep -q '^PASS' $(CI_DIR)/$(1).result; then \
+               echo "FAIL: $(1) failed, so there is nothing to check"; exit 1; fi
+
+# function
 ci-tile-function:
-	signoff run signoff/trig_tile.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/tile_function
+	signoff run signoff/trig_tile.toml --only lock,design,bench,mutants,coverage -j $(CI_STEP_CORES) --out $(CI_DIR)/tile_function
 
 ci-top-function:
-	signoff run signoff/trig_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/top_function
-
-ci-tile-flow:
-	$(MAKE) --no-print-directory gplace LEVEL=trig_tile
-
-ci-tile-equiv: ci-tile-flow
-	$(MAKE) --no-print-directory equiv equiv-fault LEVEL=trig_tile STAGE=gplace
-
-ci-tile-early: ci-tile-flow
-	signoff run signoff/trig_tile.toml --early build/trig_tile/gplace.def -j 4 --out $(CI_DIR)/tile_early
-
-# the top is synthesized against the tile's own views, so the tile runs to them first
-ci-top-early:
-	$(MAKE) --no-print-directory final views LEVEL=trig_tile
-	$(MAKE) --no-print-directory synth LEVEL=trig_top
-	signoff run signoff/trig_top.toml --early build/trig_top/synth.v -j 4 --out $(CI_DIR)/top_early
+	signoff run signoff/trig_top.toml --only lock,design,bench,mutants,coverage -j $(CI_TOP_FUNCTION_CORES) --out $(CI_DIR)/top_function
 
 ci-tile-fourstate:
 	$(MAKE) --no-print-directory fourstate LEVEL=trig_tile
@@ -50,5 +72,49 @@ ci-tile-fourstate:
 ci-top-fourstate:
 	$(MAKE) --no-print-directory fourstate LEVEL=trig_top
 
-ci-tile-floorplan: ci-tile-flow
-	$(MAKE) --no-print-directory check-floorplan LEVEL=trig_tile STAGE=gplace
+# tile layout
+ci-tile-flow:
+	$(MAKE) --no-print-directory $(CI_TILE_STAGE) LEVEL=trig_tile NUM_CORES=$(CI_STEP_CORES)
+
+ci-tile-equiv:
+	$(call ci_needs,tile-flow)
+	$(MAKE) --no-print-directory equiv equiv-fault LEVEL=trig_tile STAGE=$(CI_TILE_STAGE) NUM_CORES=$(CI_STEP_CORES)
+
+ci-tile-early:
+	$(call ci_needs,tile-flow)
+	signoff run signoff/trig_tile.toml --early build/trig_tile/$(CI_TILE_STAGE).def -j $(CI_STEP_CORES) --out $(CI_DIR)/tile_early
+
+ci-tile-floorplan:
+	$(call ci_needs,tile-flow)
+	$(MAKE) --no-print-directory check-floorplan LEVEL=trig_tile STAGE=$(CI_TILE_STAGE)
+
+# placed views of the tile, one session a corner, the LEF from the SS session
+CI_VIEW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/trig_tile/config.mk \
+               WORK_HOME=$(CURDIR)/$(CI_TILE_DIR)/orfs $(ORFS_TOOL_ARGS) NUM_CORES=1
+
+ci-tile-views:
+	$(call ci_needs,tile-flow)
+	@mkdir -p $(CI_TILE_VIEWS)
+	$(MAKE) --no-print-directory -j 3 $(foreach corner,$(VIEW_CORNERS),$(CI_TILE_VIEWS)/trig_tile_$(firstword $(subst :, ,$(corner))).lib)
+	@ls $(CI_TILE_VIEWS)/trig_tile.lef $(foreach corner,$(VIEW_CORNERS),$(CI_TILE_VIEWS)/trig_tile_$(firstword $(subst :, ,$(corner))).lib)
+
+$(CI_TILE_VIEWS)/trig_tile_%.lib: build/trig_tile/$(CI_TILE_STAGE).odb flow/ci/placed_views.tcl
+	@mkdir -p $(@D)
+	$(CI_VIEW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci/placed_views.tcl RUN_LOG_NAME_STEM=views_$* \
+	    VIEW_CORNER=$* VIEW_LIBRARIES=$(lastword $(subst :, ,$(filter $*:%,$(VIEW_CORNERS)))) \
+	    VIEW_DIR=$(CURDIR)/$(CI_TILE_VIEWS) VIEW_LEF=$(if $(filter SS,$*),$(CURDIR)/$(CI_TILE_VIEWS)/trig_tile.lef) \
+	    VIEW_DATABASE=$(CURDIR)/$< VIEW_CLOCK_LATENCY=$(lastword $(subst :, ,$(filter $*:%,$(CI_TILE_INSERTION)))) \
+	    > $(CI_TILE_VIEWS)/$*.log 2>&1 || { tail -20 $(CI_TILE_VIEWS)/$*.log; exit 1; }
+
+# top synthesis against the placed views, then its early check
+# The early check finds the tile's views where signoff/trig_top.toml names them. Without a [vars] entry
+# tile_views there to point at the placed views, it would leave the tile's paths unjudged, so the step fails.
+CI_TILE_VIEWS_VAR := $(shell grep -s '^tile_views *=' signoff/trig_top.toml)
+
+ci-top-early:
+	$(call ci_needs,tile-views)
+	$(MAKE) --no-print-directory top-synth BUILD_DIR=$(CI_TOP_DIR) TILE_VIEWS=$(CI_TILE_VIEWS) \
+	    SYNTH_NETLIST_FILES=$(CI_TOP_DIR)/synth.v NUM_CORES=$(CI_STEP_CORES)
+	signoff run signoff/trig_top.toml --early $(CI_TOP_DIR)/synth.v $(if $(CI_TILE_VIEWS_VAR),-D tile_views=$(CI_TILE_VIEWS)) \
+	    -j $(CI_STEP_CORES) --out $(CI_DIR)/top_early
+	@$(if $(CI_TILE_VIEWS_VAR),true,echo "FAIL top-early: signoff/trig_top.toml has no tile_views under [vars], so the tile's views were not read"; exit 1)
