@@ -12,7 +12,7 @@ CI_STEP_CORES := $(shell echo $$(( $(CI_CORES) < 4 ? $(CI_CORES) : 4 )))
 CI_TOP_FUNCTION_CORES := $(shell echo $$(( $(CI_CORES) - 4 * $(CI_LANES) )))
 CI_JOBS := $(shell echo $$(( 1 + $(CI_LANES) )))
 
-# the order in which free jobs take the steps: the tile's flow first, since three steps wait for it
+# the order in which the steps start, the tile's flow early since four steps wait for it
 CI_START_ORDER = top-function tile-flow tile-views top-early tile-equiv tile-early tile-floorplan tile-function top-fourstate tile-fourstate
 
 # The tile is laid out through global placement. The top is synthesized and checked early against
@@ -48,16 +48,15 @@ ci-steps: $(patsubst %,$(CI_DIR)/%.result,$(CI_START_ORDER))
 # A step's sub-make runs with -j 1, so that flow targets named together never run at once.
 $(CI_DIR)/%.result:
 	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory -j 1 ci-$* > $(CI_DIR)/$*.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	if $(MAKE) --no-print-directory -j 1 ci-$* CI_RUN=1 > $(CI_DIR)/$*.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	echo "$$verdict $* ($$(( $$(date +%s) - start )) s)" > $@; \
 	echo "$$(date +%T) $$(cat $@)"
 
 $(patsubst %,$(CI_DIR)/%.result,tile-equiv tile-early tile-views tile-floorplan): $(CI_DIR)/tile-flow.result
 $(CI_DIR)/top-early.result: $(CI_DIR)/tile-views.result
 
-# a step that waits for another fails when that one did
-ci_needs = @if [ -f $(CI_DIR)/$(1).result ] && ! grep -q '^PASS' $(CI_DIR)/$(1).result; then \
-               echo "FAIL: $(1) failed, so there is nothing to check"; exit 1; fi
+# within make ci, a step that waits for another fails when that one did
+ci_needs = $(if $(CI_RUN),@grep -q '^PASS' $(CI_DIR)/$(1).result || { echo "FAIL: $(1) failed and left nothing to check"; exit 1; })
 
 # function
 ci-tile-function:
