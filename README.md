@@ -80,7 +80,7 @@ runs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (design, bench, mutants, coverage), the tile's flow through global placement with its equivalence check, early sign-off of both levels, four-state runs and the floorplan check |
+| `make ci` | the test command: function checks of both levels (design, bench, mutants, coverage), the tile's flow through global placement with its equivalence check, early sign-off of both levels (the top synthesized against views of the placed tile), four-state runs and the floorplan check, side by side on the machine's cores (about 22 minutes on 8 cores, run 015) |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, and the own checks (stage, latency, fanout, utilization, SLVT, floorplan, scan shift, clock report, flat timing, four-state runs) |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC and the neighbours' pin orders in build/handoff |
 | `make tile-final tile-views` | the tile from RTL to GDS and its LEF and Liberty views |
