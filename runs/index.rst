@@ -119,6 +119,46 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
      - 10
      - 0
      - 3,368
+   * - 011
+     - trig_top
+     - global route, strip sizing, SRAM origin, keep-out
+     - 65f0187
+     - +37.0
+     - 0
+     - +10.3
+     - 1
+     - -
+     - 2,872 (floorplan)
+   * - 012
+     - trig_top
+     - synthesis, fanout copies
+     - 209e185
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,288 (floorplan)
+   * - 014
+     - trig_top
+     - bench, coverage, mutants
+     - 8798ac0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 015
+     - both
+     - continuous integration
+     - 898ef2d
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -131,3 +171,7 @@ Records
 - 008_top_function.rst
 - 009_top_back_end.rst
 - 010_top_signoff.rst
+- 011_top_floorplan_routing.rst
+- 012_top_fanout.rst
+- 014_top_resets_mutants.rst
+- 015_ci_time.rst

@@ -68,11 +68,12 @@ check-flat: $(call flat_sequential,SS) $(call flat_sequential,FF)
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_result,flat_timing_$(mode)_$(corner));)) \
 	exit $$status
 
-check-clock: $(call flat_sequential,SS)
+# the limits bind at every corner; FF gives the insertion that neighbours see on a fast die
+check-clock: $(call flat_sequential,SS) $(call flat_sequential,FF)
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
-	$(call flat_session,func,SS,clock_report,CLOCK_NAME=$(FLAT_CLOCK) INSERTION_LIMIT=$(INSERTION_LIMIT_$(LEVEL)) \
-	    SKEW_LIMIT=$(SKEW_LIMIT_$(LEVEL)) PART_CLOCK_PIN=$(FLAT_PART_CLOCK) PART_INSERTION_LIMIT=$(PART_INSERTION_LIMIT) \
-	    PART_SKEW_LIMIT=$(PART_SKEW_LIMIT)); \
-	$(call flat_result,clock_report_func_SS); \
+	$(foreach corner,$(FLAT_CORNERS),( $(call flat_session,func,$(corner),clock_report,CLOCK_NAME=$(FLAT_CLOCK) \
+	    INSERTION_LIMIT=$(INSERTION_LIMIT_$(LEVEL)) SKEW_LIMIT=$(SKEW_LIMIT_$(LEVEL)) PART_CLOCK_PIN=$(FLAT_PART_CLOCK) \
+	    PART_INSERTION_LIMIT=$(PART_INSERTION_LIMIT) PART_SKEW_LIMIT=$(PART_SKEW_LIMIT)) ) & ) wait; \
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_result,clock_report_func_$(corner));) \
 	exit $$status
