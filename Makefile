@@ -266,7 +266,8 @@ signoff-tile-checks: signoff-tile-layout
 signoff-top-layout: signoff-tile-layout
 	$(call signoff_step,top-layout,tile-layout,$(level_make) final views LEVEL=trig_top)
 
-signoff-top-signoff: signoff-top-layout
+# The top's level check reads the tile's own verdict, so the tile's run must have ended.
+signoff-top-signoff: signoff-top-layout signoff-tile-signoff
 	$(call signoff_step,top-signoff,top-layout,signoff run signoff/trig_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/trig_top)
 
 signoff-top-checks: signoff-top-layout

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The trigger block is delivered as a hard macro ``trig_top`` of 195.696 x
+The trigger block is delivered as a hard macro ``trig_top`` of 197.694 x
 379.62 um on ASAP7. The decimators sit on its west edge, the acquisition DSP on
 the upper east edge and the acquisition controller on the lower east edge. It
 contains eight ``trig_tile`` macros, eight SRAMs (``fakeram7_64x256``) and the
@@ -9,7 +9,7 @@ top's own logic. Its ports and registers are described in the trigger block
 interface, and its behaviour in the trigger block specification.
 
 Figures below name the run whose layout they were measured on (runs 006 and
-010 of the run index).
+013 of the run index).
 
 Views
 -----
@@ -72,8 +72,8 @@ Clocks
 ``clk`` enters at the middle of the east edge and ``reg_clk`` on the lower
 east edge. The two clocks are asynchronous. The insertion from the block's
 ``clk`` pin to every register and SRAM clock pin, tiles included, was measured
-by the flat clock report on the layout of run 010, with the layout's own
-parasitics.
+by the flat clock report on the layout of run 013, with sign-off's extraction
+at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -84,30 +84,34 @@ parasitics.
      - FF
      - limit
    * - earliest clock pin (an SRAM)
-     - 266.0
-     - 152.0
+     - 272.1
+     - 159.0
      -
    * - mean of all clock pins
-     - 315.7
-     - 187.5
+     - 322.5
+     - 195.3
      -
    * - latest clock pin (a tile register)
-     - 336.5
-     - 200.1
+     - 342.7
+     - 208.6
      - 595
    * - skew
      - 70.6
-     - 48.1
+     - 49.6
      - 100
-
-Sign-off's own extraction in run 010 reads the latest clock pin at SS as
-342 ps and the mean of the top's registers as 312.8 ps, 5 to 6 ps later than
-the layout's parasitics give.
+   * - latest clock pin in a tile, from its pin
+     - 162.5
+     - 98.1
+     - 350
+   * - skew in a tile
+     - 27.3
+     - 17.1
+     - 80
 
 Port budgets count from the clock arrival at a reference register, the one of
 the top's registers nearest their mean at both corners. Each hand-off SDC
 names it and states its arrival in its header, as below for the layout of run
-010.
+013.
 
 .. list-table::
    :header-rows: 1
@@ -118,13 +122,13 @@ names it and states its arrival in its header, as below for the layout of run
      - SS (ps)
      - FF (ps)
    * - ``clk``
-     - ``u_store1.valid_even[41]$_DFF_P_``
-     - 306.4
-     - 174.2
+     - ``u_store2.data_near_n[39]$_DFF_P_``
+     - 308.0
+     - 175.8
    * - ``reg_clk``
-     - ``u_reg_port.reg_rdata_n[9]$_DFFE_PP_``
-     - 90.0
-     - 50.6
+     - ``u_reg_port.reg_rdata_n[4]$_DFFE_PP_``
+     - 85.4
+     - 47.7
 
 The decimators, the DSP and the controller must clock the registers that
 drive or receive the block's ports this long after the edge reaches the
@@ -188,7 +192,7 @@ limit is the least budget that sign-off of the top accepts.
      - 445 ps
    * - lower east
      - controller
-     - ``scan_in``, ``scan_out`` bits 72 to 90 (top ``clk`` chains)
+     - ``scan_in``, ``scan_out`` bits 72 to 94 (top ``clk`` chains)
      - ``clk``
      - in, out
      - 445 ps
@@ -209,7 +213,7 @@ limit is the least budget that sign-off of the top accepts.
      - 4.5 ns
    * - lower east
      - controller
-     - ``scan_in``, ``scan_out`` bit 91 (``reg_clk`` chain)
+     - ``scan_in``, ``scan_out`` bit 95 (``reg_clk`` chain)
      - ``reg_clk``
      - in, out
      - 4.5 ns
@@ -257,24 +261,24 @@ rail.
      - 1%
      - 006
    * - ``trig_top``
-     - 1.52% (10.7 mV)
+     - 1.54% (10.7 mV)
      - 2%
-     - 010
+     - 013
    * - block
-     - 1.81%
+     - 1.83%
      - 3%
      -
 
-The block draws 150.7 mW at TT on the bench's workload (run 010), with each
+The block draws 82.4 mW at TT on the bench's workload (run 013), with each
 SRAM taken as 5 mW.
 
 Scan
 ----
 
-The block has 92 chains of at most 300 flops, which run 010 shifted through
-on the routed netlist. Each tile has nine chains on its west edge (bits 9t to
-9t+8 for tile ``t``). The top has 19 ``clk`` chains (bits 72 to 90) and one
-``reg_clk`` chain (bit 91) on the lower east edge. In ``shift`` ``scan_en`` is
+The block has 96 chains of at most 300 flops, which the scan simulation of
+run 013 shifted through on the routed netlist. Each tile has nine chains on its
+west edge (bits 9t to 9t+8 for tile ``t``). The top has 23 ``clk`` chains (bits
+72 to 94) and one ``reg_clk`` chain (bit 95) on the lower east edge. In ``shift`` ``scan_en`` is
 high, both resets are held inactive and both clocks run at 100 MHz. In
 ``func`` ``scan_en`` must be held low. Chains invert, because the ASAP7 scan
 flop has only an inverted output.
@@ -317,10 +321,10 @@ is taken as 5 mW. These figures rest on that:
 
 - the SRAM clock pins' insertion, which sets the earliest clock pin at both
   corners;
-- every path to or from an SRAM in the setup slack (+57.3 ps at SS) and hold
-  slack (+4.9 ps at FF) of run 010, and in its flat timing (setup +21.6 ps at
-  SS, hold +10.5 ps at FF);
+- every path to or from an SRAM in the setup slack (+69.1 ps at SS) and hold
+  slack (+9.0 ps at FF) of run 013, and in its flat timing (setup +13.5 ps at
+  SS, hold +10.4 ps at FF);
 - the arcs through the SRAMs in both timing models;
-- the power of 150.7 mW and the top's static drop of 1.52% (run 010).
+- the power of 82.4 mW and the top's static drop of 1.54% (run 013).
 
 They must be checked again once the SRAM's own corners and layout are at hand.

@@ -440,7 +440,7 @@ repair.
      - ``TAPS`` is 8, the value nearest the plan (runs 001 and 004)
    * - ``trig_top``, own logic
      - 17,000
-     - 14,994
+     - 14,961
      - the top is mostly wide pipeline and configuration registers with
        little logic between them, so its cells are larger than the plan's
        mean (0.21 um2). At about 3,100 um2 at the floorplan, taps aside, its

@@ -139,6 +139,16 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
      - -
      - -
      - 3,288 (floorplan)
+   * - 013
+     - trig_top
+     - whole sign-off, recorded
+     - a8a11c4
+     - +69.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 3,919
    * - 014
      - trig_top
      - bench, coverage, mutants
@@ -173,5 +183,6 @@ Records
 - 010_top_signoff.rst
 - 011_top_floorplan_routing.rst
 - 012_top_fanout.rst
+- 013_top_layout.rst
 - 014_top_resets_mutants.rst
 - 015_ci_time.rst

@@ -13,62 +13,71 @@ SRAMs and the top's own logic, about 223,000 placed cells in all.
 
 ![trig_top, routed](doc/images/trig_top.png)
 
-The routed block (196.0 x 379.6 um): tiles in the west column, the top's logic
-strip and the SRAM column to the east. Runs 009 and 010, commit 637b4ff.
+The routed block (197.7 x 379.6 um): tiles in the west column, the top's logic
+strip and the SRAM column to the east. Run 013, commit a8a11c4.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of run 006 (tile, commit e0f61f2) and
-run 010 (top, commit 637b4ff) and from the project's own checks on the same
-databases.
+Figures are from the whole sign-off runs of run 006 (tile, commit e0f61f2,
+whose layout the current flow rebuilds unchanged) and run 013 (top, commit
+a8a11c4), and from the project's own checks on the same databases.
 
 | target | limit | tile | block |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS | PASS (run 006) | PASS (run 010) |
-| setup slack at SS, 888.9 ps | >= 0 | +21.5 ps | +57.3 ps (top), +21.6 ps (flat) |
-| hold slack at FF | >= 0 | +9.0 ps | +4.9 ps (top), +10.5 ps (flat) |
-| clock insertion | 350 ps tile, 595 ps block | 177 ps mean, 189 ps max | 342 ps max |
-| clock skew | 80 ps tile, 100 ps block | 26 ps | 70 ps |
-| static drop per rail | 1% tile, 2% top (3% block) | 0.29% | 1.52% |
+| sign-off command | SIGNOFF PASS | PASS (run 006) | OPEN: die-area goal, see below (run 013) |
+| setup slack at SS, 888.9 ps | >= 0 | +21.5 ps | +69.1 ps (top), +13.5 ps (flat) |
+| hold slack at FF | >= 0 | +9.0 ps | +9.0 ps (top), +10.4 ps (flat) |
+| clock insertion at SS | 350 ps tile, 595 ps block | 190 ps max | 343 ps max (209 ps at FF) |
+| clock skew at SS | 80 ps tile, 100 ps block | 27 ps | 71 ps |
+| static drop per rail | 1% tile, 2% top (3% block) | 0.29% | 1.54% |
 | latency | 10 cycles tile, 20 cycles block | 6 | 13 |
 | throughput | 64 band, 128 reconstruction samples a cycle | 8 | 64 and 128 |
 | coarse stages | >= 533 ps, no negative slack | 669 to 803 ps | |
-| flop fanout | <= 16 loads | 15 | |
-| SLVT share | <= 28% of cells | 4.5% | 1.0% |
-| utilization at the floorplan | 58% tile, 52% top | 58.4% | 49.5% (missed) |
-| scan chains | <= 300 flops, own chains a tile | 9 of 295 at most | 20 of 263 at most |
-| cells | 24,000 tile, 17,000 top | 23,595 synthesized | 13,089 synthesized, 21,033 placed |
-| mutants caught | 85% of 30, 70% of 20 | 30 and 20 | 30 and 19 |
+| flop fanout | <= 16 loads | 15 | 14 |
+| SLVT share | <= 28% of cells | 4.5% | 1.1% |
+| utilization at the floorplan | 58% tile, 52% top | 58.4% | 51.8% |
+| die area | 6,200 um2 tile, 74,400 um2 block | 6,130 um2 | 75,049 um2 (open) |
+| scan chains | <= 300 flops, own chains a tile | 9 of 295 at most | 24 of 263 at most at the top |
+| cells | 24,000 tile, 17,000 top | 23,595 synthesized | 14,961 synthesized |
+| mutants caught | 85% of 30, 70% of 20 | 30 and 20 | 29 and 20 |
 | coverage | 90% lines and branches | 100% | 100% |
 
 ## What is closed and what is open
 
-The sign-off command gives SIGNOFF PASS at both levels: the tile in run 006
-(27 checks) and the top in run 010 (29 checks, with the tile's run as its
-level check). Excerpts are in signoff/reports. The project's own checks pass
-on the same layouts but one: the top's utilization at the floorplan misses
-the specification's 52% start, and stands in signoff/pending with its figure.
-The block is therefore not signed off. The RTL is frozen at commit e0f61f2,
-and later RTL changes need a reason from a report, a review or a failing test.
+The tile gives SIGNOFF PASS (run 006). The top passes every check of the
+sign-off command but one goal (run 013, 27 checks passed): the block is
+75,049 um2 against the die-area goal of 74,400 um2. The goal was set with the
+RTL before the register copies that the fanout rule needs at the top
+(run 012); with the strip at the specification's 52% starting utilization the
+copies widen it by 2.2 um. The miss stands in signoff/pending with its figures,
+so the top's verdict is SIGNOFF OPEN and the block is not signed off. Run 013's
+`levels` check also failed because the tile's GDS had been written again after
+its own run; `make signoff` runs the tile's sign-off before the top's, which
+answers it. Excerpts of the reports are in signoff/reports.
+
+The project's own checks pass on the routed layouts: stage, latency and fanout
+(both levels), utilization, SLVT, floorplan, scan shift through every chain,
+four-state runs, the block clock report at SS and FF, and flat timing across
+the hierarchy in both modes at both corners. `make handoff handoff-check`
+writes and reads back every hand-off view.
+
+The RTL was frozen at commit e0f61f2 and changed since for three reasons
+given by reports and failing tests: the register copies for the fanout rule
+(209e185, run 012), the top's scan chains that the copies needed (299aa6e),
+and the register port's behaviour across resets (557d487, run 014).
 
 Open items and known weaknesses, with their records in runs/:
 
-- the top's utilization at the floorplan, 49.5% against 52%, because the strip
-  was sized for SRAM hold cells that come only after the clock tree (run 007);
-- global routing of the top ended with 8 to 10 overflows under the reduced
-  capacity of its 0.10 adjustment, so "no overflow" was strictly not reached
-  before detailed routing, which then finished clean (run 009);
-- the router warns that 9 SRAM pins have no wire ending half a width inside
-  them, which the SRAM's missing layout cannot show (run 009);
+- the block's die area is 0.9% over its goal, as above (runs 012 and 013);
 - SRAM timing, power and drop rest on the SRAM's typical-only view and an
   assumed 5 mW each, so those figures are estimates;
-- one control mutant survives at the top (run 008), and a register-port reset
-  that lands while the core's acknowledge is on its way is not tested;
+- one mutant survives at the top (tile 4's runt flag, run 014), which needs a
+  runt of qualifying width ending at each sample position of a word;
 - the own scan simulation checks shift only, not capture;
-- `make handoff` and one clean `make signoff` from a fresh checkout were not
-  run in this state: the top's layout of run 009 was built in a copy of the
-  build folder, so the next `make top-final` rebuilds the top from its
-  floorplan.
+- the CI takes about 22 minutes on 8 cores, over the 20-minute aim, because
+  the top's mutant check alone takes most of it (run 015);
+- the power figure follows the bench's workload run, which was shortened in
+  run 014, so it is not comparable with run 010's (run 013).
 
 ## Use
 
@@ -81,8 +90,10 @@ runs.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function checks of both levels (design, bench, mutants, coverage), the tile's flow through global placement with its equivalence check, early sign-off of both levels (the top synthesized against views of the placed tile), four-state runs and the floorplan check, side by side on the machine's cores (about 22 minutes on 8 cores, run 015) |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, and the own checks (stage, latency, fanout, utilization, SLVT, floorplan, scan shift, clock report, flat timing, four-state runs) |
-| `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC and the neighbours' pin orders in build/handoff |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each (the tile first), and the own checks (stage, latency, fanout, utilization, SLVT, floorplan, scan shift, clock report, flat timing, four-state runs), side by side where their inputs allow, with a summary of every step |
+| `make release` | `make signoff` with the sign-off command's release bars, then `make handoff handoff-check` |
+| `make handoff` | GDS, LEF, SS and FF Liberty, netlists and SPEF of both levels, stand-alone SDC of both modes and the neighbours' pin orders in build/handoff |
+| `make handoff-check` | reads every hand-off view back as the chip team would and fails on any error |
 | `make tile-final tile-views` | the tile from RTL to GDS and its LEF and Liberty views |
 | `make top-final` | the top from RTL to GDS against the tile's views |
 | `make checks LEVEL=trig_tile STAGE=final` | the project's own checks on a stage |
