@@ -225,8 +225,9 @@ SIGNOFF_CORES = 4
 SIGNOFF_FLAGS =
 SIGNOFF_STEPS = tile-layout tile-signoff tile-checks top-layout top-signoff top-checks block-checks
 
-# a level's make, without the settings of the default level
-level_make = env $(addprefix -u ,$(CONFIG_VARIABLES)) $(MAKE) --no-print-directory
+# A level's make, without the settings of the default level. It runs with -j 1, because the
+# steps run side by side and the stock flow's stage targets must never run at once.
+level_make = env $(addprefix -u ,$(CONFIG_VARIABLES)) $(MAKE) --no-print-directory -j 1
 
 .PHONY: signoff release $(addprefix signoff-,$(SIGNOFF_STEPS))
 
