@@ -261,7 +261,9 @@ signoff-tile-layout:
 signoff-tile-signoff: signoff-tile-layout
 	$(call signoff_step,tile-signoff,tile-layout,signoff run signoff/trig_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/trig_tile)
 
-signoff-tile-checks: signoff-tile-layout
+# The clock report reads sign-off's extraction where it is newer than the layout, so the
+# own checks of a level wait for that level's run.
+signoff-tile-checks: signoff-tile-layout signoff-tile-signoff
 	$(call signoff_step,tile-checks,tile-layout,$(level_make) -k checks fourstate scan-shift check-clock LEVEL=trig_tile STAGE=final)
 
 signoff-top-layout: signoff-tile-layout
@@ -271,10 +273,10 @@ signoff-top-layout: signoff-tile-layout
 signoff-top-signoff: signoff-top-layout signoff-tile-signoff
 	$(call signoff_step,top-signoff,top-layout,signoff run signoff/trig_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/trig_top)
 
-signoff-top-checks: signoff-top-layout
+signoff-top-checks: signoff-top-layout signoff-top-signoff
 	$(call signoff_step,top-checks,top-layout,$(level_make) -k checks fourstate scan-shift check-clock LEVEL=trig_top STAGE=final)
 
-signoff-block-checks: signoff-top-layout
+signoff-block-checks: signoff-top-layout signoff-top-signoff
 	$(call signoff_step,block-checks,top-layout,$(level_make) check-flat LEVEL=trig_top)
 
 # release: the sign-off command's release bars on both levels, then the hand-off views
