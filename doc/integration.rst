@@ -8,8 +8,8 @@ contains eight ``trig_tile`` macros, eight SRAMs (``fakeram7_64x256``) and the
 top's own logic. Its ports and registers are described in the trigger block
 interface, and its behaviour in the trigger block specification.
 
-Figures below name the run whose layout they were measured on (runs 006 and
-013 of the run index).
+Figures below name the run that measured them (runs 006, 013 and 016 of the
+run index). Runs 013 and 016 are the same layout.
 
 Views
 -----
@@ -261,16 +261,16 @@ rail.
      - 1%
      - 006
    * - ``trig_top``
-     - 1.54% (10.7 mV)
+     - 1.56% (10.9 mV)
      - 2%
-     - 013
+     - 016
    * - block
-     - 1.83%
+     - 1.85%
      - 3%
      -
 
-The block draws 82.4 mW at TT on the bench's workload (run 013), with each
-SRAM taken as 5 mW.
+The block draws 151.2 mW at TT on the bench's workload (run 016), each tile
+counted with its own run's 8.6 mW and each SRAM taken as 5 mW.
 
 Scan
 ----
@@ -325,6 +325,6 @@ is taken as 5 mW. These figures rest on that:
   slack (+9.0 ps at FF) of run 013, and in its flat timing (setup +13.5 ps at
   SS, hold +10.4 ps at FF);
 - the arcs through the SRAMs in both timing models;
-- the power of 82.4 mW and the top's static drop of 1.54% (run 013).
+- the power of 151.2 mW and the top's static drop of 1.56% (run 016).
 
 They must be checked again once the SRAM's own corners and layout are at hand.

@@ -97,11 +97,12 @@ longest parts::
      - 366,745 um
    * - power at TT, bench workload
      - 150.7 mW
-     - 82.4 mW
+     - 82.4 mW (tiles left out, see below)
 
-The power figure follows the bench's workload run, which run 014 shortened
-from 12,000 to 8,000 cycles of traffic. The two figures are therefore not
-comparable, and the fall was not traced further.
+The power figure of this run is wrong: with the ``levels`` check failed, the
+power check left out the eight tiles' own 8.6 mW each. Run 016, with the
+tile's own run first, reads 151.2 mW on the same layout, and the figure was
+recorded again there.
 
 Own checks on the routed top: fanout (worst 14 loads), latency (tile 6,
 block 7 cycles from the tile to the triggers), utilization 51.8% at the

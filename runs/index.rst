@@ -169,6 +169,16 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - 016
+     - both
+     - clean sign-off and hand-off
+     - e120885
+     - +21.5 / +69.1
+     - 0
+     - +9.0 / +9.0
+     - 0
+     - 0
+     - 3,702 / 3,919
 
 Records
 -------
@@ -186,3 +196,4 @@ Records
 - 013_top_layout.rst
 - 014_top_resets_mutants.rst
 - 015_ci_time.rst
+- 016_clean_signoff.rst

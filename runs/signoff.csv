@@ -25,7 +25,7 @@ trig_top,exceptions,14
 trig_top,hold_slack_ns,0.00903
 trig_top,max_delays_ns,0.8889
 trig_top,period_ns,0.8889
-trig_top,power_mw,82.3563
+trig_top,power_mw,151.201
 trig_top,setup_slack_ns,0.069069
 trig_top,synth_cells,14961
 trig_top,timed_endpoints,30914

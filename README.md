@@ -14,27 +14,30 @@ SRAMs and the top's own logic, about 223,000 placed cells in all.
 ![trig_top, routed](doc/images/trig_top.png)
 
 The routed block (197.7 x 379.6 um): tiles in the west column, the top's logic
-strip and the SRAM column to the east. Run 013, commit a8a11c4.
+strip and the SRAM column to the east. Runs 013 and 016, the layout of commit
+e120885.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of run 006 (tile, commit e0f61f2,
-whose layout the current flow rebuilds unchanged) and run 013 (top, commit
-a8a11c4), and from the project's own checks on the same databases.
+Figures are from run 016, one clean `make signoff handoff handoff-check` of
+commit e120885 from an empty build folder, which rebuilt both layouts byte for
+byte as signed off in runs 006 (tile) and 013 (top). The clock and flat timing
+figures of the block are run 013's, which read sign-off's extraction of the
+same layout.
 
 | target | limit | tile | block |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS | PASS (run 006) | OPEN: die-area goal, see below (run 013) |
+| sign-off command | SIGNOFF PASS | PASS | FAIL: power record and die-area goal, see below |
 | setup slack at SS, 888.9 ps | >= 0 | +21.5 ps | +69.1 ps (top), +13.5 ps (flat) |
 | hold slack at FF | >= 0 | +9.0 ps | +9.0 ps (top), +10.4 ps (flat) |
 | clock insertion at SS | 350 ps tile, 595 ps block | 190 ps max | 343 ps max (209 ps at FF) |
 | clock skew at SS | 80 ps tile, 100 ps block | 27 ps | 71 ps |
-| static drop per rail | 1% tile, 2% top (3% block) | 0.29% | 1.54% |
+| static drop per rail | 1% tile, 2% top (3% block) | 0.29% | 1.56% |
 | latency | 10 cycles tile, 20 cycles block | 6 | 13 |
 | throughput | 64 band, 128 reconstruction samples a cycle | 8 | 64 and 128 |
 | coarse stages | >= 533 ps, no negative slack | 669 to 803 ps | |
 | flop fanout | <= 16 loads | 15 | 14 |
-| SLVT share | <= 28% of cells | 4.5% | 1.1% |
+| SLVT share | <= 28% of cells | 6.8% | 1.1% |
 | utilization at the floorplan | 58% tile, 52% top | 58.4% | 51.8% |
 | die area | 6,200 um2 tile, 74,400 um2 block | 6,130 um2 | 75,049 um2 (open) |
 | scan chains | <= 300 flops, own chains a tile | 9 of 295 at most | 24 of 263 at most at the top |
@@ -44,16 +47,18 @@ a8a11c4), and from the project's own checks on the same databases.
 
 ## What is closed and what is open
 
-The tile gives SIGNOFF PASS (run 006). The top passes every check of the
-sign-off command but one goal (run 013, 27 checks passed): the block is
-75,049 um2 against the die-area goal of 74,400 um2. The goal was set with the
-RTL before the register copies that the fanout rule needs at the top
-(run 012); with the strip at the specification's 52% starting utilization the
-copies widen it by 2.2 um. The miss stands in signoff/pending with its figures,
-so the top's verdict is SIGNOFF OPEN and the block is not signed off. Run 013's
-`levels` check also failed because the tile's GDS had been written again after
-its own run; `make signoff` runs the tile's sign-off before the top's, which
-answers it. Excerpts of the reports are in signoff/reports.
+In the clean run 016 the tile gives SIGNOFF PASS (27 checks). The top passes
+27 checks and fails two: the `record` check on the power figure, which run 013
+had recorded without the tiles' power and which is now recorded again (151.2
+mW), and one goal: the block is 75,049 um2 against the die-area goal of 74,400 um2. The goal was
+set with the RTL before the register copies that the fanout rule needs at the
+top (run 012); with the strip at the specification's 52% starting utilization
+the copies widen it by 2.2 um, and the goal would need 55.6%. The miss stands
+in signoff/pending with its figures. The top's verdict was SIGNOFF FAIL, and
+with the power recorded again it would be SIGNOFF OPEN on the goal alone, but
+no clean run has shown that yet. The block is not signed off, and release 1.0
+was not cut: the release bars allow no open item. Excerpts of the reports are
+in signoff/reports.
 
 The project's own checks pass on the routed layouts: stage, latency and fanout
 (both levels), utilization, SLVT, floorplan, scan shift through every chain,
@@ -76,8 +81,8 @@ Open items and known weaknesses, with their records in runs/:
 - the own scan simulation checks shift only, not capture;
 - the CI takes about 22 minutes on 8 cores, over the 20-minute aim, because
   the top's mutant check alone takes most of it (run 015);
-- the power figure follows the bench's workload run, which was shortened in
-  run 014, so it is not comparable with run 010's (run 013).
+- the power of 151.2 mW rests on the SRAM's assumed 5 mW and on each tile's
+  own run (runs 013 and 016).
 
 ## Use
 
