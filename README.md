@@ -9,7 +9,7 @@ glitch and runt machines. The top qualifies each low-band edge by the high
 band, refines each hit on the channel's full reconstruction held for up to 128
 cycles in two SRAMs, and issues one 48-bit timestamp a channel a cycle. The
 tile is hardened once and placed eight times beside eight `fakeram7_64x256`
-SRAMs and the top's own logic, about 223,000 placed cells in all.
+SRAMs and the top's own logic, about 226,000 placed cells in all.
 
 ![trig_top, routed](doc/images/trig_top.png)
 
@@ -76,7 +76,7 @@ Open items and known weaknesses, with their records in runs/:
 - the block's die area is 0.9% over its goal, as above (runs 012 and 013);
 - SRAM timing, power and drop rest on the SRAM's typical-only view and an
   assumed 5 mW each, so those figures are estimates;
-- one mutant survives at the top (tile 4's runt flag, run 014), which needs a
+- one mutant survives at the top (tile 4's runt flag, runs 014 and 016), which needs a
   runt of qualifying width ending at each sample position of a word;
 - the own scan simulation checks shift only, not capture;
 - the CI takes about 22 minutes on 8 cores, over the 20-minute aim, because
