@@ -66,15 +66,26 @@ on that tile GDS, the power check left out the eight tiles' 8.6 mW each
 figure is 151.2 mW, as in run 010 (150.7 mW). The power figure was recorded
 again with ``signoff run signoff/trig_top.toml --only power --record`` in the
 same clone and build (``figures: power_mw=151.2``), and runs/signoff.csv now
-holds it. The clean
-run was not repeated after that correction, so the top's ``record`` check has
-not passed in one clean run.
+holds it. The whole
+sign-off of the top was then run once more on the same clean build with the
+committed figures (commit b443002, 2,639 s on 12 cores)::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    OPEN  goals        3 of 4 items passed
+        fail die_area_um2: 75049 (at most 74400) [open: ...]
+    PASS  record       18 of 18 items passed
+    SIGNOFF OPEN trig_top (not signed off): 28 passed; open: goals
+
+The full ``make signoff`` from an empty build was not repeated after the
+correction.
 
 The ``lock`` check had nothing to compare in the clone, which lies outside
 the project's usual place beside the locked limits; it passed in run 013 in
 the project's checkout. The die-area goal stands in signoff/pending (runs 012
-and 013), so with the power recorded again the top's verdict would be SIGNOFF
-OPEN, not PASS.
+and 013), so with the power recorded again the top's verdict is SIGNOFF OPEN,
+not PASS.
 
 Own checks
 ----------

@@ -27,7 +27,7 @@ same layout.
 
 | target | limit | tile | block |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS | PASS | FAIL: power record and die-area goal, see below |
+| sign-off command | SIGNOFF PASS | PASS | OPEN: die-area goal, see below |
 | setup slack at SS, 888.9 ps | >= 0 | +21.5 ps | +69.1 ps (top), +13.5 ps (flat) |
 | hold slack at FF | >= 0 | +9.0 ps | +9.0 ps (top), +10.4 ps (flat) |
 | clock insertion at SS | 350 ps tile, 595 ps block | 190 ps max | 343 ps max (209 ps at FF) |
@@ -54,9 +54,10 @@ mW), and one goal: the block is 75,049 um2 against the die-area goal of 74,400 u
 set with the RTL before the register copies that the fanout rule needs at the
 top (run 012); with the strip at the specification's 52% starting utilization
 the copies widen it by 2.2 um, and the goal would need 55.6%. The miss stands
-in signoff/pending with its figures. The top's verdict was SIGNOFF FAIL, and
-with the power recorded again it would be SIGNOFF OPEN on the goal alone, but
-no clean run has shown that yet. The block is not signed off, and release 1.0
+in signoff/pending with its figures. The top's verdict in run 016 was SIGNOFF
+FAIL. A second run of the top's sign-off on the same clean build, with the
+power recorded again, gave SIGNOFF OPEN on the goal alone (28 checks passed,
+`record` among them); the full clean `make signoff` was not repeated. The block is not signed off, and release 1.0
 was not cut: the release bars allow no open item. Excerpts of the reports are
 in signoff/reports.
 
