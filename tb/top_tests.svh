@@ -975,6 +975,39 @@
                 fail($sformatf("channel %0d: only %0d runt triggers checked across gaps", c, triggers[c] - earlier[c]));
     endtask
 
+    // runts of each sign ending at every sample of a word, one qualifying width and the
+    // limit itself, so that each runt flag reaches every sample both from the word's own
+    // events and from the word before
+    task automatic aligned_runts(input logic [3:0] channels);
+        int samples [$];
+        int limit, widths [3];
+        longint earlier [4];
+        for (int c = 0; c < 4; c++)
+            earlier[c] = triggers[c];
+        for (int c = 0; c < 4; c++)
+            if (channels[c]) begin
+                limit = 5 + 2*c;
+                widths = (c >= 2) ? '{limit - 1, limit, limit + 6} : '{2, limit - 1, limit};
+                samples.delete();
+                foreach (widths[n])
+                    for (int p = 0; p < 8; p++) begin
+                        append_to(samples, -90, 10, ((p - widths[n]) % 8 + 8) % 8);
+                        append_run(samples, -30, widths[n]);
+                        append_run(samples, -90, 2);
+                        append_to(samples, 50, 10, ((p - widths[n]) % 8 + 8) % 8);
+                        append_run(samples, -30, widths[n]);
+                        append_run(samples, 50, 2);
+                    end
+                append_run(samples, -90, 10);
+                put_samples(0, 2*c, samples);
+                put_samples(0, 2*c + 1, samples);
+            end
+        play_timeline();
+        for (int c = 0; c < 4; c++)
+            if (channels[c] && triggers[c] - earlier[c] < 16)
+                fail($sformatf("channel %0d: only %0d aligned runt triggers checked", c, triggers[c] - earlier[c]));
+    endtask
+
     task automatic test_hits();
         int samples [$];
         longint pulse_start;
@@ -1104,6 +1137,7 @@
         // runts of both signs with gaps between all band words, each runt across a word
         // boundary. A gap that is counted as samples moves a width below the limit to above it.
         gapped_runts(4'b0111);
+        aligned_runts(4'b0111);
 
         // end of the long pulse on channel 3
         while (bench_cycle - pulse_start < 8200)
@@ -1119,6 +1153,7 @@
         // the same runts on channel 3 once its long pulse is over
         select_machine(4'b1000, 3);
         gapped_runts(4'b1000);
+        aligned_runts(4'b1000);
         finish_run();
     endtask
 
