@@ -155,9 +155,18 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.key | $(BUILD_DIR)/groute.odb
 	cp $(BUILD_DIR)/groute.sdc $(BUILD_DIR)/route.sdc
 	$(call write_def,route)
 
+# the blocks' layouts as the GDS merge reads them, with the kit's cells left to the kit
+MERGE_GDS = $(filter $(CURDIR)/$(BUILD_DIR)/%,$(ADDITIONAL_GDS))
+KIT_GDS = $(foreach vt,$(patsubst %VT,%,$(ASAP7_USE_VT)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(CURDIR)/$(BUILD_DIR)/%_merge.gds: build/%/final.gds flow/common/block_gds.py
+	klayout -zz -r flow/common/block_gds.py -rd input=$< -rd output=$@ -rd top=$* -rd library='$(KIT_GDS)' > $@.log 2>&1 \
+	    || { cat $@.log; exit 1; }
+	@cat $@.log
+
 # fill, final report with extracted parasitics, and the GDS merged from the final DEF
-$(BUILD_DIR)/final.key: $(BUILD_DIR)/route.odb FORCE
-	$(call stage_key,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.sdc $(LAYOUT_SCRIPTS) $(MODE_SDC_FILES),$(LAYOUT_SETTINGS))
+$(BUILD_DIR)/final.key: $(BUILD_DIR)/route.odb $(MERGE_GDS) FORCE
+	$(call stage_key,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.sdc $(MERGE_GDS) $(LAYOUT_SCRIPTS) $(MODE_SDC_FILES),$(LAYOUT_SETTINGS))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key | $(BUILD_DIR)/route.odb
 	$(call restore,route,5_2_route,5_1_grt)

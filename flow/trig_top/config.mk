@@ -86,6 +86,6 @@ export POST_GLOBAL_ROUTE_TCL = flow/trig_top/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = flow/trig_top/detail_route.tcl
 
 # final
-export ADDITIONAL_GDS = $(abspath build/trig_tile/final.gds)
+export ADDITIONAL_GDS = $(abspath build/trig_top/trig_tile_merge.gds)
 export PRE_FINAL_REPORT_TCL = flow/trig_top/final_report.tcl
 export POST_FINAL_REPORT_TCL = flow/trig_top/final_timing.tcl
