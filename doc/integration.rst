@@ -29,6 +29,8 @@ committed.
    * - ``trig_top.gds``
      - layout with the eight tiles merged. Each SRAM is placed as an empty
        reference to cell ``fakeram7_64x256``, whose layout the chip merges.
+       Standard cells are the kit's, drawn once, and the tile's own vias carry
+       the prefix ``trig_tile_``, so no cell name is shared between the levels.
    * - ``trig_top.lef``
      - abstract with signal pins on M4 (west) and M6 (east), supply pins
        ``VDD`` and ``VSS``, which the chip reaches on the M9 straps, and
