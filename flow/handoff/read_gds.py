@@ -39,18 +39,21 @@ def load(path):
     return layout
 
 
-# Shapes of a cell and the cells below it, by cell and layer, each shape once. The flow's merge
-# can bring a standard cell in twice, once with the tile and once for the top, which doubles its
-# shapes without changing the mask, so repeats are counted apart.
-def shapes(layout, cell):
+# Shapes of a cell and the cells below it, by cell and layer, each shape once, with repeats
+# counted apart. In the top's layout the cells below the tile other than the kit's carry the
+# tile's name as a prefix, which is taken off before the two layouts are compared.
+def shapes(layout, cell, prefix=""):
     found = {}
     repeats = 0
     for child in [cell.cell_index()] + list(cell.called_cells()):
+        name = layout.cell(child).name
+        if prefix and name.startswith(prefix):
+            name = name[len(prefix):]
         for index in layout.layer_indexes():
             info = layout.get_info(index)
             listed = [shape.to_s() for shape in layout.cell(child).shapes(index).each()]
             if listed:
-                found[(layout.cell(child).name, info.layer, info.datatype)] = set(listed)
+                found[(name, info.layer, info.datatype)] = set(listed)
                 repeats += len(listed) - len(set(listed))
     return found, repeats
 
@@ -78,7 +81,7 @@ tile = layout.cell(part)
 if tile is None or tile.is_ghost_cell() or tile.is_empty():
     fault(f"{part} is not merged into {design}")
 else:
-    merged, repeats = shapes(layout, tile)
+    merged, repeats = shapes(layout, tile, f"{part}_")
     print(f"{part}: {placed[part]} placed, {sum(len(listed) for listed in merged.values())} distinct shapes "
           f"in {len({key[0] for key in merged})} cells, {repeats} repeated")
     own_path = os.environ.get("PART_GDS", "")
