@@ -179,6 +179,26 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 3,702 / 3,919
+   * - 017
+     - both
+     - clean sign-off repeated
+     - ebd9488
+     - +21.5 / +69.1
+     - 0
+     - +9.0 / +9.0
+     - 0
+     - 0
+     - 3,702 / 3,919
+   * - 018
+     - both
+     - clean sign-off and hand-off
+     - 1a56869
+     - +21.5 / +69.1
+     - 0
+     - +9.0 / +9.0
+     - 0
+     - 0
+     - 3,702 / 3,919
 
 Records
 -------
@@ -197,3 +217,5 @@ Records
 - 014_top_resets_mutants.rst
 - 015_ci_time.rst
 - 016_clean_signoff.rst
+- 017_clean_signoff_repeat.rst
+- 018_clean_signoff_handoff.rst

@@ -14,24 +14,24 @@ SRAMs and the top's own logic, about 226,000 placed cells in all.
 ![trig_top, routed](doc/images/trig_top.png)
 
 The routed block (197.7 x 379.6 um): tiles in the west column, the top's logic
-strip and the SRAM column to the east. Runs 013 and 016, the layout of commit
-e120885.
+strip and the SRAM column to the east. The layout is the same in runs 013 to
+018.
 
 ## Targets and results
 
-Figures are from run 016, one clean `make signoff handoff handoff-check` of
-commit e120885 from an empty build folder, which rebuilt both layouts byte for
-byte as signed off in runs 006 (tile) and 013 (top). The clock and flat timing
-figures of the block are run 013's, which read sign-off's extraction of the
-same layout.
+Figures are from run 018, one clean `make signoff handoff handoff-check` of
+commit 1a56869 from an empty build folder, which rebuilt both layouts byte for
+byte as in runs 006 (tile) and 013 (top). Flat timing reads sign-off's
+extraction of both levels; on the flow's own extraction the block's flat setup
+slack is 13.5 ps (run 017).
 
 | target | limit | tile | block |
 |---|---|---|---|
 | sign-off command | SIGNOFF PASS | PASS | OPEN: die-area goal, see below |
-| setup slack at SS, 888.9 ps | >= 0 | +21.5 ps | +69.1 ps (top), +13.5 ps (flat) |
+| setup slack at SS, 888.9 ps | >= 0 | +21.5 ps | +69.1 ps (top), +21.6 ps (flat) |
 | hold slack at FF | >= 0 | +9.0 ps | +9.0 ps (top), +10.4 ps (flat) |
-| clock insertion at SS | 350 ps tile, 595 ps block | 190 ps max | 343 ps max (209 ps at FF) |
-| clock skew at SS | 80 ps tile, 100 ps block | 27 ps | 71 ps |
+| clock insertion at SS | 350 ps tile, 595 ps block | 190 ps max | 342 ps max (210 ps at FF) |
+| clock skew at SS | 80 ps tile, 100 ps block | 26 ps | 70 ps |
 | static drop per rail | 1% tile, 2% top (3% block) | 0.29% | 1.56% |
 | latency | 10 cycles tile, 20 cycles block | 6 | 13 |
 | throughput | 64 band, 128 reconstruction samples a cycle | 8 | 64 and 128 |
@@ -42,24 +42,20 @@ same layout.
 | die area | 6,200 um2 tile, 74,400 um2 block | 6,130 um2 | 75,049 um2 (open) |
 | scan chains | <= 300 flops, own chains a tile | 9 of 295 at most | 24 of 263 at most at the top |
 | cells | 24,000 tile, 17,000 top | 23,595 synthesized | 14,961 synthesized |
-| mutants caught | 85% of 30, 70% of 20 | 30 and 20 | 29 and 20 |
+| mutants caught | 85% of 30, 70% of 20 | 30 and 20 | 30 and 20 |
 | coverage | 90% lines and branches | 100% | 100% |
 
 ## What is closed and what is open
 
-In the clean run 016 the tile gives SIGNOFF PASS (27 checks). The top passes
-27 checks and fails two: the `record` check on the power figure, which run 013
-had recorded without the tiles' power and which is now recorded again (151.2
-mW), and one goal: the block is 75,049 um2 against the die-area goal of 74,400 um2. The goal was
-set with the RTL before the register copies that the fanout rule needs at the
-top (run 012); with the strip at the specification's 52% starting utilization
-the copies widen it by 2.2 um, and the goal would need 55.6%. The miss stands
-in signoff/pending with its figures. The top's verdict in run 016 was SIGNOFF
-FAIL. A second run of the top's sign-off on the same clean build, with the
-power recorded again, gave SIGNOFF OPEN on the goal alone (28 checks passed,
-`record` among them); the full clean `make signoff` was not repeated. The block is not signed off, and release 1.0
-was not cut: the release bars allow no open item. Excerpts of the reports are
-in signoff/reports.
+In the clean run 018 the tile gives SIGNOFF PASS (27 checks) and the top
+SIGNOFF OPEN: 28 checks pass, `record` among them, and one goal is open. The
+block is 75,049 um2 against the die-area goal of 74,400 um2. The goal was set
+with the RTL before the register copies that the fanout rule needs at the top
+(run 012); with the strip at the specification's 52% starting utilization the
+copies widen it by 2.2 um, and the goal would need 55.6%. The miss stands in
+signoff/pending with its figures. The block is not signed off, and release 1.0
+was not cut, because the release bars allow no open item. Excerpts of the
+reports are in signoff/reports.
 
 The project's own checks pass on the routed layouts: stage, latency and fanout
 (both levels), utilization, SLVT, floorplan, scan shift through every chain,
@@ -74,12 +70,13 @@ and the register port's behaviour across resets (557d487, run 014).
 
 Open items and known weaknesses, with their records in runs/:
 
-- the block's die area is 0.9% over its goal, as above (runs 012 and 013);
+- the block's die area is 0.9% over its goal, as above (runs 012, 013 and 018);
 - SRAM timing, power and drop rest on the SRAM's typical-only view and an
   assumed 5 mW each, so those figures are estimates;
-- one mutant survives at the top (tile 4's runt flag, runs 014 and 016), which needs a
-  runt of qualifying width ending at each sample position of a word;
 - the own scan simulation checks shift only, not capture;
+- sign-off's DRC deck runs on a draw of windows (152 of the top's 760, 36 of
+  the tile's 75); further draws passed too (run 018), but part of the die has
+  not been checked by the deck;
 - the CI takes about 22 minutes on 8 cores, over the 20-minute aim, because
   the top's mutant check alone takes most of it (run 015);
 - the power of 151.2 mW rests on the SRAM's assumed 5 mW and on each tile's
