@@ -19,7 +19,8 @@ give the same figure::
 
 The register copies widen the strip from 11.56 um (run 011) to 13.72 um, so
 the block is 75,049 um2 against the die-area goal of 74,400 um2 that was set
-with the RTL before the copies. Reaching the goal would need 55.6% utilization,
+with the RTL before the copies. Reaching the goal would need 57.7% utilization
+(55.6% in the first version of this record, corrected in run 018),
 outside the specification's 52% +/- 2, so the goal stands in signoff/pending
 with these figures.
 

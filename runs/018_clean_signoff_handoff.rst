@@ -110,6 +110,17 @@ clone on the same views::
 The hand-off timing reads the flow's extraction, hence its 13.5 ps of setup
 against flat timing's 21.6 ps on sign-off's (run 017).
 
+Die-area figure
+---------------
+
+The pending row gave 55.6% as the utilization at which the block would meet
+its die-area goal. From the floorplan's own figures (3,292 um2 of cells and
+taps, a port column of 3.024 um and a height of 379.62 um), 74,400 um2 needs a
+strip 1.71 um narrower, 5,706 um2 of free area and 57.7%. The row, the README
+and run 013's record now give 57.7%; the report excerpt keeps the row as this
+run printed it. At 54%, the top of the specification's range, the block would
+be about 74,800 um2.
+
 Release
 -------
 

@@ -52,7 +52,7 @@ SIGNOFF OPEN: 28 checks pass, `record` among them, and one goal is open. The
 block is 75,049 um2 against the die-area goal of 74,400 um2. The goal was set
 with the RTL before the register copies that the fanout rule needs at the top
 (run 012); with the strip at the specification's 52% starting utilization the
-copies widen it by 2.2 um, and the goal would need 55.6%. The miss stands in
+copies widen it by 2.2 um, and the goal would need 57.7%. The miss stands in
 signoff/pending with its figures. The block is not signed off, and release 1.0
 was not cut, because the release bars allow no open item. Excerpts of the
 reports are in signoff/reports.
