@@ -186,18 +186,24 @@ views: $(VIEWS_DIR)/$(DESIGN_NAME).lef
 $(BUILD_DIR)/views.key: $(BUILD_DIR)/final.odb FORCE
 	$(call stage_key,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(LEVEL_SDC) flow/common/views.tcl,$(LAYOUT_SETTINGS))
 
+# The top's models also read the tile's view and the SRAM's Liberty, as the hand-off's do.
+view_libraries = $(if $(filter trig_top,$(LEVEL)),VIEW_LIBRARIES=MODEL_$(1) \
+                     MODEL_$(1)_NLDM_LIB_FILES='$(strip $(call handoff_model_libraries,$(1)))',VIEW_LIBRARIES=$(2))
+
 $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(BUILD_DIR)/views.key | $(BUILD_DIR)/final.odb
 	@mkdir -p $(VIEWS_DIR)
-	lef=$(CURDIR)/$@; \
-	for corner in $(VIEW_CORNERS); do \
-	    name=$${corner%:*}; \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$name \
-	        VIEW_CORNER=$$name VIEW_LIBRARIES=$${corner#*:} VIEW_DIR=$(CURDIR)/$(VIEWS_DIR) VIEW_LEF=$$lef \
-	        VIEW_DATABASE=$(CURDIR)/$(BUILD_DIR)/final.odb VIEW_SPEF=$(CURDIR)/$(BUILD_DIR)/final.spef \
-	        > $(VIEWS_DIR)/$$name.log 2>&1 || { tail -20 $(VIEWS_DIR)/$$name.log; exit 1; }; \
-	    lef=; \
-	done
+	$(foreach corner,$(VIEW_CORNERS),$(call view_session,$(firstword $(subst :, ,$(corner))),$(lastword $(subst :, ,$(corner)))))
 	@ls $(VIEW_FILES) > /dev/null
+
+# one corner's session; the first writes the abstract too
+define view_session
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+	    VIEW_CORNER=$(1) $(call view_libraries,$(1),$(2)) VIEW_DIR=$(CURDIR)/$(VIEWS_DIR) \
+	    VIEW_LEF=$(if $(filter $(1):%,$(firstword $(VIEW_CORNERS))),$(CURDIR)/$@) \
+	    VIEW_DATABASE=$(CURDIR)/$(BUILD_DIR)/final.odb VIEW_SPEF=$(CURDIR)/$(BUILD_DIR)/final.spef \
+	    > $(VIEWS_DIR)/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
+
+endef
 
 $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
 

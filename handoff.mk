@@ -37,8 +37,8 @@ handoff:
 	$(MAKE) --no-print-directory tile-final tile-views top-final
 	$(MAKE) --no-print-directory handoff-views
 
-# Abstract and timing models of the top, one session a corner. The level's own views rule reads the
-# kit's cell libraries alone, which would leave the tiles and SRAMs out of the model.
+# abstract and timing models of the top, one session a corner, with the tile's view and the SRAM's
+# Liberty as the level's own views rule reads them
 define handoff_model
 	@echo "handoff: model at $(1)"
 	@env DESIGN_NAME=trig_top LEVEL_SDC=constraints/trig_top.func.sdc VIEW_CORNER=$(1) VIEW_LIBRARIES=HANDOFF_$(1) \
