@@ -74,8 +74,8 @@ Clocks
 ``clk`` enters at the middle of the east edge and ``reg_clk`` on the lower
 east edge. The two clocks are asynchronous. The insertion from the block's
 ``clk`` pin to every register and SRAM clock pin, tiles included, was measured
-by the flat clock report on the layout of run 013, with sign-off's extraction
-at each corner.
+by the flat clock report in run 019, with sign-off's extraction of both levels
+at each corner. The layout is the same from run 013 on.
 
 .. list-table::
    :header-rows: 1
@@ -86,34 +86,34 @@ at each corner.
      - FF
      - limit
    * - earliest clock pin (an SRAM)
-     - 272.1
+     - 272.2
      - 159.0
      -
    * - mean of all clock pins
-     - 322.5
-     - 195.3
+     - 322.9
+     - 195.9
      -
    * - latest clock pin (a tile register)
-     - 342.7
-     - 208.6
+     - 342.0
+     - 209.6
      - 595
    * - skew
-     - 70.6
-     - 49.6
+     - 69.9
+     - 50.6
      - 100
    * - latest clock pin in a tile, from its pin
-     - 162.5
-     - 98.1
+     - 161.7
+     - 98.9
      - 350
    * - skew in a tile
-     - 27.3
-     - 17.1
+     - 26.3
+     - 17.4
      - 80
 
 Port budgets count from the clock arrival at a reference register, the one of
 the top's registers nearest their mean at both corners. Each hand-off SDC
-names it and states its arrival in its header, as below for the layout of run
-013.
+names it and states its arrival in its header, as below for the layout of runs
+013 to 019.
 
 .. list-table::
    :header-rows: 1
@@ -324,8 +324,9 @@ is taken as 5 mW. These figures rest on that:
 - the SRAM clock pins' insertion, which sets the earliest clock pin at both
   corners;
 - every path to or from an SRAM in the setup slack (+69.1 ps at SS) and hold
-  slack (+9.0 ps at FF) of run 013, and in its flat timing (setup +13.5 ps at
-  SS, hold +10.4 ps at FF);
+  slack (+9.0 ps at FF) of runs 013 to 019, and in flat timing (run 019: setup
+  +21.6 ps at SS with sign-off's extraction, +13.5 ps with the flow's, and hold
+  +10.4 ps at FF);
 - the arcs through the SRAMs in both timing models;
 - the power of 151.2 mW and the top's static drop of 1.56% (run 016).
 

@@ -199,6 +199,16 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 3,702 / 3,919
+   * - 019
+     - both
+     - clean sign-off and hand-off, one make
+     - 4248489
+     - +21.5 / +69.1
+     - 0
+     - +9.0 / +9.0
+     - 0
+     - 0
+     - 3,702 / 3,919
 
 Records
 -------
@@ -219,3 +229,4 @@ Records
 - 016_clean_signoff.rst
 - 017_clean_signoff_repeat.rst
 - 018_clean_signoff_handoff.rst
+- 019_final_clean_run.rst

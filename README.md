@@ -15,12 +15,12 @@ SRAMs and the top's own logic, about 226,000 placed cells in all.
 
 The routed block (197.7 x 379.6 um): tiles in the west column, the top's logic
 strip and the SRAM column to the east. The layout is the same in runs 013 to
-018.
+019.
 
 ## Targets and results
 
-Figures are from run 018, one clean `make signoff handoff handoff-check` of
-commit 1a56869 from an empty build folder, which rebuilt both layouts byte for
+Figures are from run 019, one clean `make signoff handoff handoff-check` of
+commit 4248489 from an empty build folder, which rebuilt both layouts byte for
 byte as in runs 006 (tile) and 013 (top). Flat timing reads sign-off's
 extraction of both levels; on the flow's own extraction the block's flat setup
 slack is 13.5 ps (run 017).
@@ -47,7 +47,7 @@ slack is 13.5 ps (run 017).
 
 ## What is closed and what is open
 
-In the clean run 018 the tile gives SIGNOFF PASS (27 checks) and the top
+In the clean run 019 the tile gives SIGNOFF PASS (27 checks) and the top
 SIGNOFF OPEN: 28 checks pass, `record` among them, and one goal is open. The
 block is 75,049 um2 against the die-area goal of 74,400 um2. The goal was set
 with the RTL before the register copies that the fanout rule needs at the top
@@ -70,15 +70,14 @@ and the register port's behaviour across resets (557d487, run 014).
 
 Open items and known weaknesses, with their records in runs/:
 
-- the block's die area is 0.9% over its goal, as above (runs 012, 013 and 018);
+- the block's die area is 0.9% over its goal, as above (runs 012, 013, 018
+  and 019);
 - SRAM timing, power and drop rest on the SRAM's typical-only view and an
   assumed 5 mW each, so those figures are estimates;
 - the own scan simulation checks shift only, not capture;
 - sign-off's DRC deck runs on a draw of windows (152 of the top's 760, 36 of
   the tile's 75); further draws passed too (run 018), but part of the die has
   not been checked by the deck;
-- the CI takes about 22 minutes on 8 cores, over the 20-minute aim, because
-  the top's mutant check alone takes most of it (run 015);
 - the power of 151.2 mW rests on the SRAM's assumed 5 mW and on each tile's
   own run (runs 013 and 016).
 
@@ -92,7 +91,7 @@ runs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (design, bench, mutants, coverage), the tile's flow through global placement with its equivalence check, early sign-off of both levels (the top synthesized against views of the placed tile), four-state runs and the floorplan check, side by side on the machine's cores (about 22 minutes on 8 cores, run 015) |
+| `make ci` | the test command: function checks of both levels (design, bench, mutants, coverage), the tile's flow through global placement with its equivalence check, early sign-off of both levels (the top synthesized against views of the placed tile), four-state runs and the floorplan check, side by side on the machine's cores (16 minutes on 8 cores, run 019, within the 20-minute aim; the top's mutant check takes nearly all of it) |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each (the tile first), and the own checks (stage, latency, fanout, utilization, SLVT, floorplan, scan shift, clock report, flat timing, four-state runs), side by side where their inputs allow, with a summary of every step |
 | `make release` | `make signoff` with the sign-off command's release bars, then `make handoff handoff-check` |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlists and SPEF of both levels, stand-alone SDC of both modes and the neighbours' pin orders in build/handoff |
