@@ -68,8 +68,11 @@ sign-off's export and extraction of a level unless the routed database is
 newer, and then the flow's own. Run again on a copy of this build with both
 databases newer (``make check-flat LEVEL=trig_top``), it reads the flow's
 netlists and parasitics of both levels and gives 13.5 ps again (FF hold
-10.5 ps), so the 8.1 ps lie between the two extractions, the flow's being the
-more pessimistic::
+10.5 ps). By the same rule run 016 read the top's parasitics from the flow and
+the tile's from sign-off, and it also gave 21.6 ps, so the 8.1 ps lie between
+the tile's two extractions, the flow's being the more pessimistic. Run 013's
+record names sign-off's extraction for its 13.5 ps, which equal the figure
+with the flow's extraction of the tile::
 
     parasitics build/trig_top/final.spef, build/trig_tile/final.spef for each copy
     PASS flat_timing trig_top func SS: setup 13.5 ps, hold 30.0 ps
