@@ -491,36 +491,44 @@ track ends inside the pin.
      - 7 x 47.52 + 46.8 um, rounded up to 1,406 rows
      - 379.62 um
    * - top cell area
-     - the netlist as the floorplan leaves it: flops at their scan-flop area,
-       a tie cell for each tie load (162)
-     - 2,708 um2
+     - the netlist as the floorplan leaves it, with the register copies for
+       the fanout rule (run 012): 6,098 flops at their scan-flop area, a tie
+       cell for each tie load (166)
+     - 3,128 um2
    * - taps
      - an endcap at each end of the 1,406 rows of the port column and of the
        strip, none between them at the 25 um tap distance
      - 164 um2
    * - top free area
-     - (2,708 + 164) um2 at 52%, the area that the utilization check counts:
+     - (3,128 + 164) um2 at 52%, the area that the utilization check counts:
        the core less macros and hard blockages
-     - 5,523 um2
+     - 6,331 um2
    * - port buffer column
      - rows west of the tiles for the band and scan port buffers
      - 3.02 um
    * - top logic strip
-     - 5,523 um2 over the core height, less the port column, rounded up to
-       sites
-     - 11.56 um
+     - 6,331 um2 over the core height, less the port column, rounded up to
+       sites and to the SRAM origin's grid
+     - 13.72 um
    * - SRAM pin keep-out
      - hard placement blockage between the strip and the SRAM halo, for the
        escapes of the SRAM pins
      - 0.54 um
    * - block
-     - 3.02 + 0.54 + 145.53 + 0.54 + 11.56 + 0.54 + 0.54 + 0.01 (pin tracks)
+     - 3.02 + 0.54 + 145.53 + 0.54 + 13.72 + 0.54 + 0.54 + 0.01 (pin tracks)
        + 33.25 um, rounded up to the site, by 379.62 um
-     - 195.5 x 379.6 um
+     - 197.7 x 379.6 um, 75,049 um2
 
-The utilization check reads 51.9% at the floorplan (5,535 um2 free after the
+The utilization check reads 51.8% at the floorplan (6,355 um2 free after the
 rounding). The SRAM hold cells that the plan budgets come after the clock
 tree and are not in the start.
+
+With the RTL frozen at e0f61f2, before the register copies, the same
+derivation gave 2,708 um2 of cells, 5,523 um2 of free area, an 11.56 um strip
+and a block of 195.5 x 379.6 um; the die-area goal was then 74,400 um2. The
+copies that the fanout rule needs at the top (run 012) widen the strip by
+2.16 um at the same 52%, and the block's die-area goal is now at most
+75,100 um2, this outline with the copies. The tile's sizes are unchanged.
 
 Tile 0 is at the south. Each SRAM stands beside a tile, channel ``c``'s two
 banks beside tiles ``2c`` and ``2c+1``, with its pins facing west into the

@@ -197,3 +197,11 @@ What went unchecked
   positions do not move), so it is not committed again.
 * Sign-off, the flat clock report and the scan and equivalence checks were not
   run on this layout.
+
+Later change of the goal
+------------------------
+
+The 74,400 um2 die-area goal in this record was the block's outline with the
+RTL frozen at e0f61f2. The locked goal is now at most 75,100 um2, the outline
+at the same 52% with the register copies that the fanout rule needs at the
+top (run 012), the outline of run 013's layout.

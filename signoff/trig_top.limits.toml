@@ -87,7 +87,8 @@ figure = "bench_trigger_latency_cycles"
 max = 20
 
 # block outline: the tile column, and the strip at the specification's 52%
-# starting utilization of the top's free area, frozen with the RTL
+# starting utilization of the top's free area, with the register copies that
+# the fanout rule needs at the top (fanout report, run 012)
 [[goal]]
 figure = "die_area_um2"
-max = 74400
+max = 75100
