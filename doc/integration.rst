@@ -9,7 +9,9 @@ top's own logic. Its ports and registers are described in the trigger block
 interface, and its behaviour in the trigger block specification.
 
 Figures below name the run that measured them (runs 006, 013 and 016 of the
-run index). Runs 013 and 016 are the same layout.
+run index). Runs 013 and 016 are the same layout. Release 1.0 (commit
+fc17173, tag ``v1.0``, run 020) is that layout too, signed off under the
+release bars, and gives the same figures.
 
 Views
 -----

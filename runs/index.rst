@@ -209,6 +209,16 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 3,702 / 3,919
+   * - 020
+     - both
+     - release 1.0: sign-off with the release bars, hand-off, one make
+     - fc17173
+     - +21.5 / +69.1
+     - 0
+     - +9.0 / +9.0
+     - 0
+     - 0
+     - 3,702 / 3,919
 
 Records
 -------
@@ -230,3 +240,4 @@ Records
 - 017_clean_signoff_repeat.rst
 - 018_clean_signoff_handoff.rst
 - 019_final_clean_run.rst
+- 020_release.rst

@@ -15,22 +15,31 @@ SRAMs and the top's own logic, about 226,000 placed cells in all.
 
 The routed block (197.7 x 379.6 um): tiles in the west column, the top's logic
 strip and the SRAM column to the east. The layout is the same in runs 013 to
-019.
+020.
+
+## Release 1.0
+
+Release 1.0 is commit fc17173, tagged `v1.0`. Run 020, one `make release`
+on a fresh clone of that commit with an empty build folder and an empty home,
+gives SIGNOFF PASS for both levels under the sign-off command's release bars
+(`signoff run --release`: nothing pending, nothing open), passes every own
+check and writes and reads back every hand-off view. The layouts are byte for
+byte those of runs 006 (tile) and 013 to 019 (top). Later commits change
+documents and records only. Building and signing it off needs the sign-off
+command `signoff` and the tools that tools/README.rst lists (see Use).
 
 ## Targets and results
 
-Figures are from run 019, one clean `make signoff handoff handoff-check` of
-commit 4248489 from an empty build folder, which rebuilt both layouts byte for
-byte as in runs 006 (tile) and 013 (top). Flat timing reads sign-off's
-extraction of both levels; on the flow's own extraction the block's flat setup
-slack is 13.5 ps (run 017).
+Figures are from run 020 at fc17173. Flat timing reads sign-off's extraction
+of both levels; on the flow's own extraction, as the hand-off timing reads it,
+the block's flat setup slack is 13.5 ps.
 
 | target | limit | tile | block |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS | PASS | OPEN in run 019 on the former die-area goal, see below |
+| sign-off command, release bars | SIGNOFF PASS | PASS (27 checks) | PASS (29 checks) |
 | setup slack at SS, 888.9 ps | >= 0 | +21.5 ps | +69.1 ps (top), +21.6 ps (flat) |
 | hold slack at FF | >= 0 | +9.0 ps | +9.0 ps (top), +10.4 ps (flat) |
-| clock insertion at SS | 350 ps tile, 595 ps block | 190 ps max | 342 ps max (210 ps at FF) |
+| clock insertion at SS | 350 ps tile, 595 ps block | 189 ps max | 342 ps max (210 ps at FF) |
 | clock skew at SS | 80 ps tile, 100 ps block | 26 ps | 70 ps |
 | static drop per rail | 1% tile, 2% top (3% block) | 0.29% | 1.56% |
 | latency | 10 cycles tile, 20 cycles block | 6 | 13 |
@@ -44,40 +53,41 @@ slack is 13.5 ps (run 017).
 | cells | 24,000 tile, 17,000 top | 23,595 synthesized | 14,961 synthesized |
 | mutants caught | 85% of 30, 70% of 20 | 30 and 20 | 30 and 20 |
 | coverage | 90% lines and branches | 100% | 100% |
+| power | no limit | 8.6 mW | 151.2 mW (estimate, see below) |
+
+The block's die-area goal is at most 75,100 um2: the outline at the
+specification's 52% starting utilization with the register copies that the
+fanout rule needs at the top (run 012). It was 74,400 um2 with the RTL frozen
+at e0f61f2, before the copies, and runs 013 to 019 gave SIGNOFF OPEN on that
+former goal alone. Excerpts of the reports of run 020 are in signoff/reports.
 
 ## What is closed and what is open
 
-In the clean run 019 the tile gives SIGNOFF PASS (27 checks) and the top
-SIGNOFF OPEN: 28 checks pass, `record` among them, and one goal was open. The
-block is 75,049 um2, and the die-area goal was then 74,400 um2, the outline
-with the RTL frozen at e0f61f2. The register copies that the fanout rule needs
-at the top (run 012) widen the strip by 2.2 um at the specification's 52%
-starting utilization, and the locked goal is now at most 75,100 um2, the
-outline with those copies. The row that listed the miss was removed from
-signoff/pending, which is now empty; the release run against the new goal
-follows. Excerpts of the reports are in signoff/reports.
-
-The project's own checks pass on the routed layouts: stage, latency and fanout
-(both levels), utilization, SLVT, floorplan, scan shift through every chain,
-four-state runs, the block clock report at SS and FF, and flat timing across
-the hierarchy in both modes at both corners. `make handoff handoff-check`
-writes and reads back every hand-off view.
+Closed: every check of the sign-off command at both levels under the release
+bars, with signoff/pending empty, and the project's own checks on the routed
+layouts: stage, latency and fanout (both levels), utilization, SLVT,
+floorplan, scan shift through every chain, four-state runs, the block clock
+report at SS and FF, and flat timing across the hierarchy in both modes at
+both corners. `make handoff handoff-check` writes and reads back every
+hand-off view.
 
 The RTL was frozen at commit e0f61f2 and changed since for three reasons
 given by reports and failing tests: the register copies for the fanout rule
 (209e185, run 012), the top's scan chains that the copies needed (299aa6e),
 and the register port's behaviour across resets (557d487, run 014).
 
-Open items and known weaknesses, with their records in runs/:
+Open items and known weaknesses, which no check of the release judges:
 
 - SRAM timing, power and drop rest on the SRAM's typical-only view and an
-  assumed 5 mW each, so those figures are estimates;
+  assumed 5 mW each, so those figures, the block's 151.2 mW among them, are
+  estimates (runs 013 and 016);
 - the own scan simulation checks shift only, not capture;
 - sign-off's DRC deck runs on a draw of windows (152 of the top's 760, 36 of
   the tile's 75); further draws passed too (run 018), but part of the die has
   not been checked by the deck;
-- the power of 151.2 mW rests on the SRAM's assumed 5 mW and on each tile's
-  own run (runs 013 and 016).
+- the hand-off netlist and SPEF carry the router's name in their headers;
+- the register port's 31-cycle wait after a core reset assumes `reg_clk` at
+  100 MHz or faster (doc/integration.rst).
 
 ## Use
 
@@ -89,7 +99,7 @@ runs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (design, bench, mutants, coverage), the tile's flow through global placement with its equivalence check, early sign-off of both levels (the top synthesized against views of the placed tile), four-state runs and the floorplan check, side by side on the machine's cores (16 minutes on 8 cores, run 019, within the 20-minute aim; the top's mutant check takes nearly all of it) |
+| `make ci` | the test command: function checks of both levels (design, bench, mutants, coverage), the tile's flow through global placement with its equivalence check, early sign-off of both levels (the top synthesized against views of the placed tile), four-state runs and the floorplan check, side by side on the machine's cores (7 minutes on 15 cores in run 020 and 16 minutes on 8 cores in run 019, within the 20-minute aim; the top's mutant check takes nearly all of it) |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each (the tile first), and the own checks (stage, latency, fanout, utilization, SLVT, floorplan, scan shift, clock report, flat timing, four-state runs), side by side where their inputs allow, with a summary of every step |
 | `make release` | `make signoff` with the sign-off command's release bars, then `make handoff handoff-check` |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlists and SPEF of both levels, stand-alone SDC of both modes and the neighbours' pin orders in build/handoff |
