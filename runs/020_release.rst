@@ -36,7 +36,8 @@ Verdicts
     SIGNOFF PASS trig_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Both reports give ``"release": true``. Every check of each level, as the
-sign-off command printed it, is in signoff/reports (times left out). Among
+sign-off command printed it, is in signoff/reports (times and the lock
+check's line left out). Among
 them at the top::
 
     PASS  mutants      2 of 2 items passed
