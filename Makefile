@@ -1,6 +1,8 @@
 LEVEL ?= trig_tile
 LEVELS := trig_tile trig_top
 STAGES := synth floorplan gplace place cts groute route final
+# levels whose routed database comes from an ECO (eco.mk)
+ECO_LEVELS := trig_top
 
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -89,6 +91,7 @@ $(BUILD_DIR)/synth.odb: $(BUILD_DIR)/synth.key
 	$(call write_def,synth)
 
 # floorplan, pins, scan flops and power grid
+ifeq ($(filter $(LEVEL),$(ECO_LEVELS)),)
 $(BUILD_DIR)/floorplan.key: $(BUILD_DIR)/synth.odb FORCE
 	$(call stage_key,$(BUILD_DIR)/synth.v $(BUILD_DIR)/synth.sdc $(LAYOUT_SCRIPTS) $(MODE_SDC_FILES),$(LAYOUT_SETTINGS))
 
@@ -98,6 +101,7 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.key | $(BUILD_DIR)/synth.odb
 	cp $(RESULTS)/2_floorplan.odb $@
 	cp $(RESULTS)/2_floorplan.sdc $(BUILD_DIR)/floorplan.sdc
 	$(call write_def,floorplan)
+endif
 
 # global placement, scan chains and the checks of the setup
 $(BUILD_DIR)/gplace.key: $(BUILD_DIR)/floorplan.odb FORCE
@@ -145,6 +149,7 @@ $(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.key | $(BUILD_DIR)/cts.odb
 	$(call write_def,groute)
 
 # detailed routing
+ifeq ($(filter $(LEVEL),$(ECO_LEVELS)),)
 $(BUILD_DIR)/route.key: $(BUILD_DIR)/groute.odb FORCE
 	$(call stage_key,$(BUILD_DIR)/groute.odb $(BUILD_DIR)/groute.sdc $(LAYOUT_SCRIPTS) $(MODE_SDC_FILES),$(LAYOUT_SETTINGS))
 
@@ -154,6 +159,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.key | $(BUILD_DIR)/groute.odb
 	cp $(RESULTS)/5_2_route.odb $@
 	cp $(BUILD_DIR)/groute.sdc $(BUILD_DIR)/route.sdc
 	$(call write_def,route)
+endif
 
 # the blocks' layouts as the GDS merge reads them, with the kit's cells left to the kit
 MERGE_GDS = $(filter $(CURDIR)/$(BUILD_DIR)/%,$(ADDITIONAL_GDS))
@@ -225,6 +231,7 @@ clean:
 clean-all:
 	rm -rf $(addprefix build/,$(LEVELS))
 
+include eco.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/scan.mk
@@ -281,8 +288,9 @@ signoff-tile-signoff: signoff-tile-layout
 signoff-tile-checks: signoff-tile-layout signoff-tile-signoff
 	$(call signoff_step,tile-checks,tile-layout,$(level_make) -k checks fourstate scan-shift check-clock LEVEL=trig_tile STAGE=final)
 
+# The top's floorplan is release 1.0's with the ECO's patch, which the utilization check reads.
 signoff-top-layout: signoff-tile-layout
-	$(call signoff_step,top-layout,tile-layout,$(level_make) final views LEVEL=trig_top)
+	$(call signoff_step,top-layout,tile-layout,$(level_make) final views floorplan eco-frozen-check LEVEL=trig_top)
 
 # The top's level check reads the tile's own verdict, so the tile's run must have ended.
 signoff-top-signoff: signoff-top-layout signoff-tile-signoff
