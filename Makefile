@@ -231,7 +231,6 @@ clean:
 clean-all:
 	rm -rf $(addprefix build/,$(LEVELS))
 
-include eco.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/scan.mk
@@ -309,3 +308,4 @@ release:
 
 include scripts/flat.mk
 include handoff.mk
+include eco.mk

@@ -125,3 +125,36 @@ eco-frozen-check:
 	    diff $(ECO_FROZEN) build/trig_top/eco/frozen.toml | head -10; \
 	    echo "FAIL eco-frozen: $(ECO_FROZEN) differs from the ECO's lists (make eco-frozen writes it)"; exit 1; \
 	fi
+
+# Worst slack at SS and FF of the endpoints outside the change and of those in it, on release
+# 1.0's routed top and on the ECO's, each read with its own netlist and extraction.
+ECO_SLACK_DIR = build/checks/trig_top
+eco_slack_libraries = $(call flat_libraries,$(1)) build/trig_tile/views/trig_tile_$(1).lib
+
+.PHONY: eco-slack
+eco-slack: $(foreach corner,SS FF,$(foreach vt,$(FLAT_VTS),build/flat/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+	@mkdir -p $(ECO_SLACK_DIR)
+	@for layout in release_1.0:$(ECO_START_DIR)/source/build/trig_top eco:build/trig_top; do \
+	    name=$${layout%%:*}; folder=$${layout#*:}; \
+	    for corner in SS FF; do \
+	        libraries="$(call eco_slack_libraries,SS)"; [ $$corner = FF ] && libraries="$(call eco_slack_libraries,FF)"; \
+	        DESIGN_NAME=trig_top CORNER=$$corner LIBERTY_FILES="$$libraries" NETLIST_FILE=$$folder/final.v \
+	            SPEF_FILE=$$folder/final.spef SDC_FILE=constraints/trig_top.func.sdc CHANGE_FILE=$(ECO_DIR)/patch.txt \
+	            REPORT_FILE=$(ECO_SLACK_DIR)/eco_slack_$${name}_$$corner.rpt \
+	            $(FLAT_TOOL) -no_init -no_splash -threads 4 -exit scripts/eco_slack.tcl \
+	            > $(ECO_SLACK_DIR)/eco_slack_$${name}_$$corner.log 2>&1 & \
+	    done; \
+	done; wait; \
+	status=0; \
+	for name in release_1.0 eco; do for corner in SS FF; do \
+	    report=$(ECO_SLACK_DIR)/eco_slack_$${name}_$$corner.rpt; \
+	    if grep -q '^REPORT' $$report 2>/dev/null; then sed "s/^REPORT eco_slack trig_top/$$name/" $$report; \
+	    else cat $$report 2>/dev/null; echo "FAIL eco-slack: no report for $$name at $$corner"; status=1; fi; \
+	done; done; exit $$status
+
+# picture of the changed region for the documents, committed
+doc/images/trig_top_eco.png: build/trig_top/final.def doc/images/eco_picture.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DEF_FILE=$< IMAGE_FILE=$@ IMAGE_AREA='140 0 197.694 379.62' \
+	    IMAGE_RESOLUTION=0.15 IMAGE_LEFS='build/trig_tile/views/trig_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef' \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init doc/images/eco_picture.tcl > build/trig_top/eco_image.log 2>&1
+	@test -s $@ || { tail -5 build/trig_top/eco_image.log; exit 1; }

@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 # Clock pins of the new registers on clk, by channel. A new clock gate takes its clock where its
 # sibling for OFFSET does, since one more gate pin moves that leaf by far less than a picosecond.
 set sinks [dict create]
+set gates {}
 foreach inst [eco_added_insts] {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] ne "NULL"} continue
@@ -19,15 +20,53 @@ foreach inst [eco_added_insts] {
         $clock connect $net
         $net setDoNotTouch $keep
         puts "eco clock: [$inst getName] on [[[$sibling findITerm CLK] getNet] getName] with [$sibling getName]"
+        lappend gates $inst $channel
         continue
     }
     dict lappend sinks $channel $clock
 }
 
+# An ICGx1 alone gave the HOLDOFF registers a clock slew of 210 ps and an arrival 50 ps after
+# their neighbours'. The channel's DELAY registers, eight behind their own gate, have a buffer
+# after it, and the HOLDOFF registers get one of that cell.
+set gate_buffers {}
+foreach {gate channel} $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set model [$block findInst "u_config.g_channel\\\[$channel\\\].u_gate_delay.u_icg"]
+    set model_loads [lmap iterm [[[$model findITerm GCLK] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+    }]
+    if {[llength $model_loads] != 1 || ![string match BUF* [[[lindex $model_loads 0] getMaster] getName]]} {
+        error "eco clock: the DELAY gate of channel $channel drives no single buffer"
+    }
+    set master [[lindex $model_loads 0] getMaster]
+    set buffer [odb::dbInst_create $block $master eco_clock_gate_$channel]
+    set net [odb::dbNet_create $block eco_clock_gated_$channel]
+    $gated setSigType CLOCK
+    $net setSigType CLOCK
+    set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+        lassign [center [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    [input_iterm $buffer] connect $gated
+    [output_iterm $buffer] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $loads] - [$master getWidth] / 2}] \
+        [expr {$sum_y / [llength $loads] - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend gate_buffers [list $channel [$buffer getName] [$master getName] [$gate getName] [llength $loads]]
+    puts "eco clock: [$buffer getName] ([$master getName]) after [$gate getName] for [llength $loads] registers"
+}
+
 # leaves of the register tree of clk: buffers that drive register clock pins
 set leaves {}
 foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]] || ![info exists ::start_cell([$inst getName])]} continue
     set output [output_iterm $inst]
     set net [$output getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
@@ -92,6 +131,9 @@ dict for {channel pins} $sinks {
     }
     puts $report "$channel $name [$master getName] $parent [llength $pins] [join [lsort -integer $siblings] ,]"
     puts "eco clock: channel $channel, [llength $pins] clock pins on $name ([$master getName]) beside [$nearest getName]"
+}
+foreach line $gate_buffers {
+    puts $report "[join $line { }] -"
 }
 close $report
 

@@ -32,7 +32,8 @@ def main():
         handle.write(f'except = {toml_list(removed + registers + leaves)}\n')
         handle.write(f'reason = "release 1.1 by ECO on release 1.0\'s routed top: the patch removes {len(removed)} gates '
                      f'of the changed cones that were left without loads, and adds the {len(registers)} holdoff '
-                     f'registers and clock gates and a clock leaf buffer for each channel\'s new registers"\n')
+                     f'registers and clock gates, a clock leaf buffer for each channel\'s new counters and a buffer after '
+                     f'each new clock gate"\n')
 
 
 if __name__ == '__main__':

@@ -150,25 +150,29 @@ dict for {channel group} $flops {
         set left [lreplace $left $nearest $nearest]
     }
 
-    # the chain's next load moves to the last new flop: the scan input itself, the buffer on the
-    # way to it, or the scan output port
+    # The chain's next load moves to the last new flop. Where the next scan input hangs behind
+    # buffers that serve it alone, the first of them moves and keeps its delay; where a buffer on
+    # the way also drives logic, the scan input itself moves, so that the logic keeps its driver.
     set from [[$after findITerm QN] getNet]
     set next [chain_next $from]
     set tail_bterms {}
     set tail_iterm NULL
-    if {$next ne "NULL" && [$next getNet] eq $from} {
+    if {$next eq "NULL"} {
+        set tail_bterms [$from getBTerms]
+    } elseif {[$next getNet] eq $from} {
         set tail_iterm $next
-    } elseif {$next ne "NULL"} {
-        foreach iterm [$from getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-                && [chain_next [[output_iterm $inst] getNet]] eq $next} {
-                set tail_iterm $iterm
+    } else {
+        set tail_iterm $next
+        set net [$next getNet]
+        while {$net ne $from} {
+            if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+                set tail_iterm $next
                 break
             }
+            set driver [$net getFirstOutput]
+            set tail_iterm [input_iterm [$driver getInst]]
+            set net [$tail_iterm getNet]
         }
-    } else {
-        set tail_bterms [$from getBTerms]
     }
     if {$tail_iterm eq "NULL" && ![llength $tail_bterms]} {
         error "eco scan: no way on from [$after getName]"
