@@ -8,7 +8,8 @@ clock (18 GS/s after 2:1 decimation). Eight identical tiles filter each band,
 compare it with two programmable levels and run four trigger machines on it.
 The top pairs the two bands of a channel, refines each hit on the channel's full
 reconstruction (32 samples per cycle) and issues one 48-bit timestamp per
-channel per cycle.
+channel per cycle. A programmable holdoff after each trigger suppresses the
+triggers of the cycles that follow it.
 
 The block is a hard macro on ASAP7 with two levels. ``trig_tile`` is hardened
 once and placed eight times. ``trig_top`` holds the eight tiles, eight SRAMs of
@@ -320,6 +321,50 @@ cycle count, and ``time_clear`` and reset clear all four together.
 cycle ``n`` appear in cycle ``n+13``. ``trig_time`` is zero when
 ``trig_valid`` is low. The trigger latency of 13 cycles is fixed.
 
+Holdoff
+~~~~~~~
+
+Each channel has a holdoff of ``H`` cycles (``HOLDOFF[c]``, 0 to 65535, zero
+after reset). When channel ``c`` issues a trigger in cycle ``m``, counted at the
+pins, it issues none in cycles ``m+1`` to ``m+H``, where ``H`` is the value that
+applied in cycle ``m``. A trigger that falls in those cycles is dropped, with
+``trig_valid`` low and ``trig_time`` zero. It is not delayed, and it does not
+extend the holdoff, so the next trigger can issue in cycle ``m+H+1``. Because
+the trigger latency is fixed, the holdoff covers the same number of cycles of
+band samples, those that enter in cycles ``m-12`` to ``m+H-13``. With ``H`` at
+0 no trigger is dropped, and the triggers are those of the sections above.
+
+A write of ``HOLDOFF`` leaves a holdoff that runs unchanged, and the new value
+applies to the triggers that issue after the write has taken effect. While
+``ARM[c]`` is 0 the holdoff of the channel is cleared, so a channel that is
+armed again starts without one. A core reset clears the holdoff and
+``HOLDOFF``. ``time_clear`` and a register-port reset have no effect on it.
+
+Triggers are not defined in two kinds of window: for band samples that enter
+less than 16 cycles after an arming write is acknowledged (see Hit path), and
+in the 8 cycles after a write to a register of an armed channel reaches the
+core (see the interface description). A trigger that issues in such a window
+may start a holdoff, with the value of ``HOLDOFF`` before or after a write of
+it. Each window is therefore extended at the pins by these rules, in which
+``Hmax`` is the larger of ``H`` before and after the write (for any write other
+than one of ``HOLDOFF``, simply ``H``):
+
+* A holdoff that runs when the window opens runs to its end, and no trigger
+  issues while it does.
+* In the other cycles of the window a trigger may issue wherever the channel's
+  low-band tile reported a hit of any machine for those band samples, or where
+  that tile's own hits are not defined. No trigger can issue without such a
+  hit.
+* A cycle ``m`` in which a trigger may have issued extends the window to
+  cycle ``m+Hmax`` at least.
+* In the extension, a trigger that the channel would issue with no holdoff
+  running may issue or be dropped, and it extends the window in the same way.
+
+The window ends in the first cycle after its stated end that no extension
+reaches, and every trigger after it is exact. With ``H`` at 0 the windows are
+those of release 1.0. A channel that is configured and armed before its band
+samples carry hits has no extension (design review, finding C1).
+
 Register port
 ~~~~~~~~~~~~~
 
@@ -391,10 +436,12 @@ Reference model and exactness
 
 The reference model lives in the testbench (tb/model/) and computes every
 output in every cycle from this document alone. Outputs are exact in every
-cycle after reset, with the two exceptions stated above: the hits of a tile in
+cycle after reset, with the exceptions stated above: the hits of a tile in
 the cycles around a write to it while enabled, and the triggers of a channel up
-to 16 cycles after it is armed. The model is exact after an enabling write
-under the ``band_valid`` gap stated under Enable.
+to 16 cycles after it is armed and around a write to it while armed, each
+window extended as stated under Holdoff. The model is exact after an enabling
+write under the ``band_valid`` gap stated under Enable. The testbench runs a
+holdoff of 65535 cycles to its end.
 
 Resets of one clock domain alone
 --------------------------------
@@ -407,14 +454,14 @@ Resets of one clock domain alone
      - effect
    * - ``rst_n``
      - clears the core: every tile (history, states, counters, configuration),
-       every channel's registers, qualifier counters, delay line pointers and
-       cycle counters, the hit and trigger pipelines and the core's side of the
-       register port. ``trig_valid`` is low from the second cycle of reset on, and
-       stays low until a channel is armed again. A pending register request is
+       every channel's registers, qualifier counters, holdoffs, delay line
+       pointers and cycle counters, the hit and trigger pipelines and the
+       core's side of the register port. ``trig_valid`` is low from the
+       second cycle of reset on, and stays low until a channel is armed again. A pending register request is
        served after the reset.
    * - ``reg_rst_n``
      - clears the ``reg_clk`` side of the register port. The core keeps its
-       configuration and keeps triggering.
+       configuration and keeps triggering, and its holdoffs run on.
 
 Both resets are asserted asynchronously and released through a synchronizer
 in their own domain. A reset must last at least 4 cycles of its clock.
@@ -634,3 +681,25 @@ its other ports face registers of the top in the adjacent strip.
 ``time_clear`` comes from the acquisition controller beside the trigger
 outputs, and its input delay is taken as 445 ps, the triggers' budget on the
 same interface.
+
+Change history
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - release
+     - change
+     - reason
+   * - 1.0
+     - first release, ``ID`` 0x5452_4701
+     -
+   * - 1.1
+     - a holdoff in each channel (``HOLDOFF`` at channel address 5), the
+       windows in which triggers are not defined extended by a holdoff that
+       may start in them, and ``ID`` 0x5452_4702. The top is changed by an ECO
+       on release 1.0's routed database, and the tile is unchanged.
+     - a burst of edges gives one trigger and not one in every cycle, as the
+       holdoff of an oscilloscope does. The windows follow from the register
+       port's uncertain write cycle (design review, finding C1).
