@@ -314,6 +314,11 @@ Channel registers
      - rw
      - bits 7:0 rising refine level ``LR``, bits 15:8 falling refine level
        ``LF``, both signed
+   * - 5
+     - ``HOLDOFF``
+     - rw
+     - bits 15:0 holdoff ``H``, the number of cycles after a trigger in which
+       the channel issues none; 0 turns the holdoff off
 
 All fields are zero after reset. Other channel addresses read zero.
 
@@ -331,7 +336,7 @@ Block registers
    * - 0
      - ``ID``
      - ro
-     - 0x5452_4701
+     - 0x5452_4702 (0x5452_4701 in release 1.0)
 
 Register port transfer
 ----------------------
@@ -366,7 +371,8 @@ Requests on one resource
      - the write takes effect within 8 core cycles after it reaches the
        register; a tile's hits are then not defined until it is disabled and
        enabled again, and a channel's triggers are not defined in those 8
-       cycles
+       cycles, a window that a holdoff extends as the specification's Holdoff
+       section states
    * - a request while ``rst_n`` is asserted, or one that ``rst_n`` meets
        on its way to the core or while the core performs it
      - not acknowledged during the reset, and performed once after the core
@@ -399,5 +405,22 @@ Requests on one resource
    * - ``time_clear`` and a trigger in the same cycle
      - samples that entered before the clear keep their old cycle numbers;
        band samples entering in the cycle of ``time_clear`` are cycle 0
+   * - a write of ``HOLDOFF`` while a holdoff runs
+     - the holdoff that runs keeps the value it started with and ends as it
+       would have. The written value applies to the triggers that issue after
+       the write has taken effect. Triggers around the write are not defined,
+       in the window that the specification's Holdoff section extends, except
+       that none issues while the running holdoff lasts.
+   * - a write of 0 to ``ARM`` while a holdoff runs
+     - the channel issues no trigger from the write on, and its holdoff is
+       cleared once the write has taken effect. An arming write that follows
+       starts the channel with no holdoff, with its triggers not defined in
+       the arming window as extended there.
+   * - ``time_clear`` while a holdoff runs
+     - the holdoff runs on unchanged, and the triggers after it carry the new
+       cycle numbers
+   * - a trigger that falls in a holdoff
+     - dropped, with ``trig_valid`` low and ``trig_time`` zero; it does not
+       extend the holdoff
    * - hits of both directions pass in one cycle
      - the lower sample index triggers, rising on a tie
