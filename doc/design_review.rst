@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 worked concrete cases through it. Each finding below is carried by the
 specification, and each names the test or run that covers it. A second reading
-of the plan later added cases S1 to S5.
+of the plan later added cases S1 to S5. The change of release 1.1, the trigger
+holdoff applied by ECO, was reviewed in the same way and gave C1 to C4.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +128,54 @@ of the plan later added cases S1 to S5.
      - medium
      - A ``time_clear`` input timed to ``clk`` marks cycle 0.
      - top bench ``test=refine`` and ``test=random``, passing
+   * - C1
+     - ``H`` = 1000 written while disarmed, the arming write acknowledged in
+       core cycle R, a high-band edge at R-5 and a qualified low-band edge at
+       R+5. Whether that trigger issues at R+18 depends on the cycle in which
+       the arm bit lands, and an edge at R+100 then triggers at R+113 or is
+       held off. No model is exact from R+16 on, and a write of ``HOLDOFF``
+       from 10 to 1000 on an armed channel does the same.
+     - high
+     - The specification extends each window in which triggers are not
+       defined until every holdoff that may have started in it has ended,
+       counted with the larger of the old and new ``H``. The sustained run is
+       configured before traffic.
+     - top bench ``test=holdoff_window`` at seeds 3 and 4 (arming and
+       ``HOLDOFF`` writes among qualified pulses, compared from the end of the
+       extended window), ``test=workload`` with a holdoff on every channel,
+       passing
+   * - C2
+     - The new flops, about 33 clock pins and 20 fF a channel, on the nearest
+       existing leaf buffer would clock its flops about 26 ps later at SS and
+       12 ps later at FF, against 9.0 ps of hold slack at FF on paths that the
+       ECO does not repair.
+     - medium
+     - Each channel's new flops get a leaf buffer of their own, hung from the
+       parent of the nearest leaf and matched to its siblings. Every path
+       whose clock arrival moved is timed again at SS and FF, and the clock
+       report runs again.
+     - the ECO's clock report, SS and FF timing and sign-off's slack and
+       clocks checks, in run 021 (runs/021_holdoff_eco.rst)
+   * - C3
+     - 150 scan flops at 0.36 um2 and 400 gates at the top's mean of 0.10 um2
+       give about 97 um2, not the 75 um2 first planned, and about 53.3%
+       utilization at the floorplan.
+     - low
+     - The figure and its derivation are corrected in the plan. 53.3% is
+       within the 52% target's band of 2 points.
+     - utilization script on the ECO database, in run 021
+       (runs/021_holdoff_eco.rst)
+   * - C4
+     - ``ID`` reads 0x5452_4702, so a release 1.0 run with ``H`` at 0 fails on
+       its ``ID`` read, against a plan that called the block with ``H`` at 0
+       exactly that of release 1.0.
+     - low
+     - The specification says that the triggers with ``H`` at 0, not the
+       whole block, are those of release 1.0.
+     - the ``ID`` reads of top bench ``test=registers`` and ``test=resets``,
+       the release 1.0 trigger runs (``test=random``, ``test=hits``,
+       ``test=refine``, ``test=registers``, ``test=resets``) unchanged with
+       ``H`` at 0, and ``H`` written to 0 in ``test=holdoff``, passing
 
 Checked and sound: register-port resets mid-handshake, the delay range 2 to 128
 over alternating banks, the 16-cycle qualification counter, port budgets
@@ -137,3 +186,12 @@ and the routing tracks for the reconstruction buses over the SRAM column.
 Static drop at the top over the SRAM column was estimated at 1.8 to 2.1%
 against its 2% share. It could not be shown to fail, and the first top grid is
 judged against it.
+
+Checked and sound in the release 1.1 change: ``H`` at 0, 1 and 65535, dropped
+triggers with ``trig_time`` at zero, a disarm during a holdoff, core and
+register-port resets alone and the first cycle after each, ``time_clear``,
+channel address 5 being free, the 16-bit read path, the output flops still
+driving the ports, the fanout of the new loads, the timing of a 16-bit
+decrement, the latency of 13 cycles, scan chains with about 38 places spare
+each, the outline within its goal, and the frozen, equivalence and RTL checks
+with the removed cells listed and the registers keeping their names.
