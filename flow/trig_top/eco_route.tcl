@@ -5,28 +5,20 @@ read_eco_snapshot $::env(ECO_SNAPSHOT)
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
-# Routing only the changed nets, on the global routes of the rest, left markers at the channel
-# between tiles 4 and 5 that fell too slowly for the route to close. The changed nets
-# need tracks up the strip there that release 1.0's wiring already takes, so the global routes
-# are planned anew for every signal net and the signal wiring is routed again. The clock nets
-# that the ECO left alone keep their wires, so the tree's arrivals stay as they were.
+# Routing only the changed nets on the global routes of the rest left markers at the channel
+# between tiles 4 and 5 that fell too slowly for the route to close: the changed nets need
+# tracks up the strip there that release 1.0's global routes had given away. The global routes
+# of every net are therefore planned anew, while only the changed nets lose their wires. The
+# detailed router keeps every other wire, and moves some of them to make way.
 set touched [eco_touched_nets]
-set changed [dict create]
 foreach net $touched {
-    dict set changed [$net getName] 1
-}
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[$net getSigType] eq "CLOCK" && ![dict exists $changed [$net getName]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    incr rerouted
 }
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-puts "eco route: [llength $touched] nets changed, $rerouted signal nets routed again"
+puts "eco route: [llength $touched] changed nets routed again"
 write_eco_list $::env(ECO_REPORT) [lsort [lmap net $touched {$net getName}]]
 
 set drc $::env(REPORTS_DIR)/eco_route_drc.rpt
