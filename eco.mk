@@ -5,7 +5,7 @@ ECO_START_COMMIT = fc17173af18412c1aa7fef585ec3d0a304aa4f05
 ECO_START_DEF_MD5 = 38caa11288c9f05f7728c4f7af8c6872
 ECO_START_DIR = build/release_1.0
 ECO_DIR = build/trig_top/eco
-ECO_STEPS = start patch place clock scan repair
+ECO_STEPS = start patch place clock scan repair route
 
 .PHONY: eco $(addprefix eco-,$(ECO_STEPS))
 eco:
@@ -82,7 +82,8 @@ $(eval $(call eco_step,place,patch,$(ECO_DIR)/place.odb))
 $(eval $(call eco_step,clock,place,$(ECO_DIR)/clock.odb))
 $(eval $(call eco_step,scan,clock,$(ECO_DIR)/scan.odb))
 $(eval $(call eco_step,repair,scan,$(ECO_DIR)/repair.odb))
-$(eval $(call eco_step,route,repair,$(BUILD_DIR)/route.odb))
+$(eval $(call eco_step,route,repair,$(ECO_DIR)/route.odb))
+$(eval $(call eco_step,fix,route,$(BUILD_DIR)/route.odb))
 endif
 
 # The utilization check judges the floorplan, so the same patch is also put into release 1.0's
