@@ -155,7 +155,7 @@ holdoff applied by ECO, was reviewed in the same way and gave C1 to C4.
        whose clock arrival moved is timed again at SS and FF, and the clock
        report runs again.
      - the ECO's clock report, SS and FF timing and sign-off's slack and
-       clocks checks, in run 021 (runs/021_holdoff_eco.rst)
+       clocks checks, in run 021
    * - C3
      - 150 scan flops at 0.36 um2 and 400 gates at the top's mean of 0.10 um2
        give about 97 um2, not the 75 um2 first planned, and about 53.3%
@@ -163,8 +163,8 @@ holdoff applied by ECO, was reviewed in the same way and gave C1 to C4.
      - low
      - The figure and its derivation are corrected in the plan. 53.3% is
        within the 52% target's band of 2 points.
-     - utilization script on the ECO database, in run 021
-       (runs/021_holdoff_eco.rst)
+     - utilization script on release 1.0's floorplan with the ECO's patch,
+       53.1%, in run 021
    * - C4
      - ``ID`` reads 0x5452_4702, so a release 1.0 run with ``H`` at 0 fails on
        its ``ID`` read, against a plan that called the block with ``H`` at 0

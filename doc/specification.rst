@@ -570,6 +570,12 @@ The utilization check reads 51.8% at the floorplan (6,355 um2 free after the
 rounding). The SRAM hold cells that the plan budgets come after the clock
 tree and are not in the start.
 
+Release 1.1 keeps this outline. Its holdoff adds 136 registers and clock
+gates, all with scan, and their logic to the top by an ECO on release 1.0's
+routed top. The same patch put into release 1.0's floorplan gives 3,375 um2
+of cells, taps included, over the same 6,355 um2, and the utilization check
+reads 53.1%, within the target's 2 points (run 021).
+
 With the RTL frozen at e0f61f2, before the register copies, the same
 derivation gave 2,708 um2 of cells, 5,523 um2 of free area, an 11.56 um strip
 and a block of 195.5 x 379.6 um; the die-area goal was then 74,400 um2. The
