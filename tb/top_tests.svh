@@ -1396,29 +1396,30 @@
         plan_pulse(3, 1000, 1'b0);
         plan_pulse(3, 2000, 1'b0);
         plan_span(3, 2001, 50);
-        plan_span(0, 700, 20);
-        plan_pulse(0, 710, 1'b0);
-        plan_pulse(1, 700, 1'b1);
-        plan_pulse(1, 701, 1'b0);
-        plan_pulse(1, 3700, 1'b0);
-        plan_pulse(1, 3701, 1'b1);
+        plan_span(0, 1000, 20);
+        plan_pulse(0, 1010, 1'b0);
+        plan_pulse(1, 1000, 1'b1);
+        plan_pulse(1, 1001, 1'b0);
+        plan_pulse(1, 4000, 1'b0);
+        plan_pulse(1, 4001, 1'b1);
         fork
             play_timeline();
             begin
                 wait_cycles(60);
                 set_holdoff(3, 50);
                 set_holdoff(2, 900);
+                require_before(360, "the HOLDOFF writes");
                 disarm(0);
                 disarm(1);
                 set_holdoff(0, 20);
                 arm(0);
                 arm(1);
-                require_before(360, "writes during the holdoffs");
+                require_before(960, "the disarming and arming writes");
             end
         join
         check_pulses();
-        require_exact_from(0, 700);
-        require_exact_from(1, 700);
+        require_exact_from(0, 1000);
+        require_exact_from(1, 1000);
         require_exact_from(2, 399);
         require_exact_from(3, 1000);
 
