@@ -1290,7 +1290,7 @@
         foreach (planned[k]) begin
             cycle = mark_cycle + longint'(planned[k].at) + 13;
             if (fired.exists(4*cycle + planned[k].channel) != planned[k].issued)
-                fail($sformatf("channel %0d: the pulse in slot %0d %s", planned[k].channel, planned[k].at,
+                fail($sformatf("channel %0d: the pulse in slot %0d %s", int'(planned[k].channel), int'(planned[k].at),
                                planned[k].issued ? "gave no trigger" : "was not held off"));
         end
         planned.delete();
