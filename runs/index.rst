@@ -220,6 +220,17 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
      - 0
      - 3,702 / 3,919
 
+   * - 021
+     - trig_top
+     - release 1.1: the holdoff by ECO on release 1.0's routed top, whole sign-off with --record
+     - d426f7d
+     - +62.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 4,009
+
 Records
 -------
 
@@ -241,3 +252,4 @@ Records
 - 018_clean_signoff_handoff.rst
 - 019_final_clean_run.rst
 - 020_release.rst
+- 021_holdoff_eco.rst
