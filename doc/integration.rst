@@ -8,10 +8,29 @@ contains eight ``trig_tile`` macros, eight SRAMs (``fakeram7_64x256``) and the
 top's own logic. Its ports and registers are described in the trigger block
 interface, and its behaviour in the trigger block specification.
 
-Figures below name the run that measured them (runs 006, 013 and 016 of the
-run index). Runs 013 and 016 are the same layout. Release 1.0 (commit
-fc17173, tag ``v1.0``, run 020) is that layout too, signed off under the
-release bars, and gives the same figures.
+Figures below name the run that measured them (runs of the run index).
+Release 1.0 is commit fc17173 (run 020). Release 1.1 is commit 474ec4d (run
+022): release 1.0's layout of the top with the ECO of run 021, and the tile of
+release 1.0 unchanged. doc/releases.rst lists the releases.
+
+Changes in release 1.1
+----------------------
+
+Each channel has a trigger holdoff, set by the new channel register
+``HOLDOFF`` at channel address 5 (bits 15:0, 0 after reset). With ``HOLDOFF``
+at 0 the triggers are those of release 1.0. The block register ``ID`` reads
+0x5452_4702, where release 1.0 read 0x5452_4701, and software can tell the
+releases apart by it. The windows after an arming write and after a write to
+an armed channel in which triggers are not defined are extended while a
+holdoff that may have started in them runs, as the specification's Holdoff
+section states. No port, pin, pin order, outline or supply changes.
+
+Views of the top that change: ``trig_top.gds``, ``trig_top.v``,
+``trig_top.spef``, both timing models and both hand-off constraints, whose
+reference registers and arrivals are given below. ``trig_top.lef`` keeps its
+size and pins. Views of the tile do not change, and ``trig_tile.spef`` and the
+tile's part of the GDS are those of release 1.0. The pin order files are those
+of release 1.0.
 
 Views
 -----
@@ -76,8 +95,8 @@ Clocks
 ``clk`` enters at the middle of the east edge and ``reg_clk`` on the lower
 east edge. The two clocks are asynchronous. The insertion from the block's
 ``clk`` pin to every register and SRAM clock pin, tiles included, was measured
-by the flat clock report in run 019, with sign-off's extraction of both levels
-at each corner. The layout is the same from run 013 on.
+by the flat clock report in run 022, with sign-off's extraction of both levels
+at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -88,19 +107,19 @@ at each corner. The layout is the same from run 013 on.
      - FF
      - limit
    * - earliest clock pin (an SRAM)
-     - 272.2
-     - 159.0
+     - 274.0
+     - 160.3
      -
    * - mean of all clock pins
-     - 322.9
-     - 195.9
+     - 325.3
+     - 197.4
      -
-   * - latest clock pin (a tile register)
-     - 342.0
-     - 209.6
+   * - latest clock pin (a ``HOLDOFF`` register at SS, a tile register at FF)
+     - 362.0
+     - 210.9
      - 595
    * - skew
-     - 69.9
+     - 88.1
      - 50.6
      - 100
    * - latest clock pin in a tile, from its pin
@@ -114,8 +133,9 @@ at each corner. The layout is the same from run 013 on.
 
 Port budgets count from the clock arrival at a reference register, the one of
 the top's registers nearest their mean at both corners. Each hand-off SDC
-names it and states its arrival in its header, as below for the layout of runs
-013 to 019.
+names it and states its arrival in its header, as below for release 1.1 (run
+022). Release 1.0 named ``u_store2.data_near_n[39]$_DFF_P_`` for ``clk``, at
+308.0 ps at SS and 175.8 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -126,13 +146,13 @@ names it and states its arrival in its header, as below for the layout of runs
      - SS (ps)
      - FF (ps)
    * - ``clk``
-     - ``u_store2.data_near_n[39]$_DFF_P_``
-     - 308.0
-     - 175.8
+     - ``u_store2.read_bank[23]$_DFF_P_``
+     - 311.8
+     - 177.8
    * - ``reg_clk``
      - ``u_reg_port.reg_rdata_n[4]$_DFFE_PP_``
      - 85.4
-     - 47.7
+     - 47.8
 
 The decimators, the DSP and the controller must clock the registers that
 drive or receive the block's ports this long after the edge reaches the
@@ -267,20 +287,22 @@ rail.
    * - ``trig_top``
      - 1.56% (10.9 mV)
      - 2%
-     - 016
+     - 022
    * - block
      - 1.85%
      - 3%
      -
 
-The block draws 151.2 mW at TT on the bench's workload (run 016), each tile
+The block draws 151.3 mW at TT on the bench's workload (run 022), each tile
 counted with its own run's 8.6 mW and each SRAM taken as 5 mW.
 
 Scan
 ----
 
 The block has 96 chains of at most 300 flops, which the scan simulation of
-run 013 shifted through on the routed netlist. Each tile has nine chains on its
+run 022 shifted through on the routed netlist. The top's ``clk`` chains hold
+up to 295 flops since release 1.1 put each channel's 33 new flops into one of
+them. Each tile has nine chains on its
 west edge (bits 9t to 9t+8 for tile ``t``). The top has 23 ``clk`` chains (bits
 72 to 94) and one ``reg_clk`` chain (bit 95) on the lower east edge. In ``shift`` ``scan_en`` is
 high, both resets are held inactive and both clocks run at 100 MHz. In
@@ -325,11 +347,11 @@ is taken as 5 mW. These figures rest on that:
 
 - the SRAM clock pins' insertion, which sets the earliest clock pin at both
   corners;
-- every path to or from an SRAM in the setup slack (+69.1 ps at SS) and hold
-  slack (+9.0 ps at FF) of runs 013 to 019, and in flat timing (run 019: setup
+- every path to or from an SRAM in the setup slack (+62.7 ps at SS) and hold
+  slack (+7.4 ps at FF) of run 022, and in flat timing (run 022: setup
   +21.6 ps at SS with sign-off's extraction, +13.5 ps with the flow's, and hold
-  +10.4 ps at FF);
+  +7.7 ps at FF);
 - the arcs through the SRAMs in both timing models;
-- the power of 151.2 mW and the top's static drop of 1.56% (run 016).
+- the power of 151.3 mW and the top's static drop of 1.56% (run 022).
 
 They must be checked again once the SRAM's own corners and layout are at hand.

@@ -153,3 +153,10 @@ on the machine::
 
 It took 427 s in all, the package step included. The top's function check,
 nearly all of it mutants, sets the time; on 8 cores it took 957 s (run 019).
+
+The tag
+-------
+
+The ``v1.0`` tag was made in the working copy only. Tags do not reach the
+delivered repository, so the list of releases in doc/releases.rst, not a tag,
+records that release 1.0 is commit fc17173.

@@ -231,6 +231,17 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
      - 0
      - 4,009
 
+   * - 022
+     - both
+     - release 1.1: sign-off with the release bars, hand-off, one make
+     - 474ec4d
+     - +21.5 / +62.7
+     - 0
+     - +9.0 / +7.4
+     - 0
+     - 0
+     - 3,702 / 4,009
+
 Records
 -------
 
@@ -253,3 +264,4 @@ Records
 - 019_final_clean_run.rst
 - 020_release.rst
 - 021_holdoff_eco.rst
+- 022_release_1_1.rst
