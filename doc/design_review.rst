@@ -155,7 +155,10 @@ holdoff applied by ECO, was reviewed in the same way and gave C1 to C4.
        whose clock arrival moved is timed again at SS and FF, and the clock
        report runs again.
      - the ECO's clock report, SS and FF timing and sign-off's slack and
-       clocks checks, in run 021
+       clocks checks, in run 021. The 17 flops of each channel's count have
+       their own leaf of the nearest leaf's cell. The 16 ``HOLDOFF`` flops sit
+       behind their own new clock gate and a buffer after it, and the gate
+       adds one clock pin to the tap of the channel's ``OFFSET`` gate.
    * - C3
      - 150 scan flops at 0.36 um2 and 400 gates at the top's mean of 0.10 um2
        give about 97 um2, not the 75 um2 first planned, and about 53.3%
