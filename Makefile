@@ -1,13 +1,17 @@
 LEVEL ?= trig_tile
-LEVELS := trig_tile trig_top
+LEVELS := trig_tile trig_top trig_top_holdoff
 STAGES := synth floorplan gplace place cts groute route final
 # levels whose routed database comes from an ECO (eco.mk)
-ECO_LEVELS := trig_top
+ECO_LEVELS := trig_top_holdoff
 
 FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
+
+# an ECO's level is timed, checked and drawn as the level that it changes
+BASE_LEVEL := $(or $(LEVEL_BASE),$(LEVEL))
+LEVEL_CONFIGS := flow/$(BASE_LEVEL)/config.mk $(filter-out flow/$(BASE_LEVEL)/config.mk,flow/$(LEVEL)/config.mk)
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 
@@ -15,10 +19,12 @@ BUILD_DIR := build/$(LEVEL)
 ORFS_WORK := $(CURDIR)/$(BUILD_DIR)/orfs
 RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
-# sources, from the design description once there is one; files not yet written are left out
+# sources, from the design description once there is one; files not yet written are left out,
+# but for an ECO's patched copy, which make writes
 DESIGN_JSON := designs/$(LEVEL).json
 ifneq ($(wildcard $(DESIGN_JSON)),)
-RTL_FILES := $(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL_FILES := $(if $(ECO_SOURCE),$(DESIGN_FILES),$(wildcard $(DESIGN_FILES)))
 endif
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -26,9 +32,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 # what a stage reads: the level's settings, wherever they were given, and the files that they name
-CONFIG_VARIABLES := $(shell sed -n 's/^export *\([A-Z0-9_]*\).*/\1/p' flow/$(LEVEL)/config.mk)
+CONFIG_VARIABLES := $(shell sed -n 's/^export *\([A-Z0-9_]*\).*/\1/p' $(LEVEL_CONFIGS))
 CONFIG_FILES = $(sort $(wildcard $(filter %.tcl %.sdc %.mk,$(foreach name,$(CONFIG_VARIABLES),$($(name))))))
-LAYOUT_SCRIPTS = flow/$(LEVEL)/config.mk tools/tools.mk $(sort $(wildcard flow/$(LEVEL)/*.tcl flow/common/*.tcl) $(CONFIG_FILES))
+LAYOUT_SCRIPTS = $(LEVEL_CONFIGS) tools/tools.mk $(sort $(wildcard flow/$(BASE_LEVEL)/*.tcl flow/common/*.tcl) $(CONFIG_FILES))
 SYNTH_SETTINGS = DESIGN_NAME SYNTH_VT SYNTH_DONT_USE SYNTH_PARAMETERS SYNTH_EFFORT SYNTH_VERSION
 LAYOUT_SETTINGS = $(CONFIG_VARIABLES) PNR_VERSION FLOW_HOME
 
@@ -45,9 +51,10 @@ $(1)-$(2):
 endef
 $(foreach target,$(STAGES) views image clean,$(eval $(call level_target,tile,$(target),trig_tile)))
 $(foreach target,$(STAGES) views image clean,$(eval $(call level_target,top,$(target),trig_top)))
+$(foreach target,$(STAGES) views image clean,$(eval $(call level_target,holdoff,$(target),trig_top_holdoff)))
 
 IMAGE_STAGE ?= final
-DOC_IMAGE_RESOLUTION ?= $(if $(filter trig_top,$(LEVEL)),0.5,0.25)
+DOC_IMAGE_RESOLUTION ?= $(if $(filter trig_top,$(BASE_LEVEL)),0.5,0.25)
 image: $(BUILD_DIR)/$(IMAGE_STAGE).png
 
 # A stage runs again when its key changes: the hash of what its inputs hold and of its settings.
@@ -193,7 +200,7 @@ $(BUILD_DIR)/views.key: $(BUILD_DIR)/final.odb FORCE
 	$(call stage_key,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(LEVEL_SDC) flow/common/views.tcl,$(LAYOUT_SETTINGS))
 
 # The top's models also read the tile's view and the SRAM's Liberty, as the hand-off's do.
-view_libraries = $(if $(filter trig_top,$(LEVEL)),VIEW_LIBRARIES=MODEL_$(1) \
+view_libraries = $(if $(filter trig_top,$(BASE_LEVEL)),VIEW_LIBRARIES=MODEL_$(1) \
                      MODEL_$(1)_NLDM_LIB_FILES='$(strip $(call handoff_model_libraries,$(1)))',VIEW_LIBRARIES=$(2))
 
 $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(BUILD_DIR)/views.key | $(BUILD_DIR)/final.odb
@@ -237,14 +244,17 @@ include tools/scan.mk
 include ci.mk
 include scripts/checks.mk
 
-# Sign-off of both levels from RTL: the layouts, the sign-off command on each and the own
-# checks, as steps that run side by side once the steps that they need have passed. Each
-# step leaves its log and its verdict in build/signoff/logs.
+# Sign-off from RTL: the tile, release 1.0's top and the delivered top of the holdoff ECO, each
+# layout with the sign-off command's run on it, and the own checks on the delivered layouts, as
+# steps that run side by side once the steps that they need have passed. Each step leaves its log
+# and its verdict in build/signoff/logs.
 SIGNOFF_DIR = build/signoff
 SIGNOFF_LOGS = $(SIGNOFF_DIR)/logs
 SIGNOFF_CORES = 4
+SIGNOFF_JOBS = 3
 SIGNOFF_FLAGS =
-SIGNOFF_STEPS = tile-layout tile-signoff tile-checks top-layout top-signoff top-checks block-checks
+SIGNOFF_STEPS = tile-layout tile-signoff tile-checks top-layout top-signoff holdoff-layout holdoff-signoff \
+                holdoff-checks block-checks
 
 # A level's make, without the settings of the default level. It runs with -j 1, because the
 # steps run side by side and the stock flow's stage targets must never run at once.
@@ -266,7 +276,7 @@ signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j 3 $(addprefix signoff-,$(SIGNOFF_STEPS)) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_STEPS)) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'; \
 	passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null || echo "FAIL $$step: no verdict"; \
@@ -287,21 +297,28 @@ signoff-tile-signoff: signoff-tile-layout
 signoff-tile-checks: signoff-tile-layout signoff-tile-signoff
 	$(call signoff_step,tile-checks,tile-layout,$(level_make) -k checks fourstate scan-shift check-clock LEVEL=trig_tile STAGE=final)
 
-# The top's floorplan is release 1.0's with the ECO's patch, which the utilization check reads.
 signoff-top-layout: signoff-tile-layout
-	$(call signoff_step,top-layout,tile-layout,$(level_make) final views floorplan eco-frozen-check LEVEL=trig_top)
+	$(call signoff_step,top-layout,tile-layout,$(level_make) final LEVEL=trig_top)
 
-# The top's level check reads the tile's own verdict, so the tile's run must have ended.
+# A top's level check reads the tile's own verdict, so the tile's run must have ended.
 signoff-top-signoff: signoff-top-layout signoff-tile-signoff
 	$(call signoff_step,top-signoff,top-layout,signoff run signoff/trig_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/trig_top)
 
-signoff-top-checks: signoff-top-layout signoff-top-signoff
-	$(call signoff_step,top-checks,top-layout,$(level_make) -k checks fourstate scan-shift check-clock LEVEL=trig_top STAGE=final)
+# The delivered top's floorplan is release 1.0's with the ECO's patch, which the utilization
+# check reads.
+signoff-holdoff-layout: signoff-top-layout
+	$(call signoff_step,holdoff-layout,top-layout,$(level_make) final views floorplan eco-frozen-check LEVEL=trig_top_holdoff)
 
-signoff-block-checks: signoff-top-layout signoff-top-signoff
-	$(call signoff_step,block-checks,top-layout,$(level_make) check-flat LEVEL=trig_top)
+signoff-holdoff-signoff: signoff-holdoff-layout signoff-tile-signoff
+	$(call signoff_step,holdoff-signoff,holdoff-layout,signoff run signoff/trig_top_holdoff.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/trig_top_holdoff)
 
-# release: the sign-off command's release bars on both levels, then the hand-off views
+signoff-holdoff-checks: signoff-holdoff-layout signoff-holdoff-signoff
+	$(call signoff_step,holdoff-checks,holdoff-layout,$(level_make) -k checks fourstate scan-shift check-clock LEVEL=trig_top_holdoff STAGE=final)
+
+signoff-block-checks: signoff-holdoff-layout signoff-holdoff-signoff
+	$(call signoff_step,block-checks,holdoff-layout,$(level_make) check-flat LEVEL=trig_top_holdoff)
+
+# release: the sign-off command's release bars on every configuration, then the hand-off views
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory handoff handoff-check

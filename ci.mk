@@ -1,19 +1,21 @@
 # continuous integration: every step runs, and the summary fails on any miss
 CI_DIR = build/ci
-CI_STEPS = tile-function top-function tile-flow tile-equiv tile-early tile-views top-early tile-fourstate top-fourstate tile-floorplan
+CI_STEPS = tile-function holdoff-function top-function tile-flow tile-equiv tile-early tile-views holdoff-early top-early \
+           tile-fourstate holdoff-fourstate top-fourstate tile-floorplan
 
 # cores and threads
 # Each step is held to CI_STEP_CORES threads. The other steps get one lane of 4 threads for every 8
-# cores, and the top's function check, the longest step by far, gets the rest. Below 8 cores the steps
-# run one at a time.
+# cores, and the delivered top's function check, the longest step by far, gets the rest. Below 8
+# cores the steps run one at a time.
 CI_CORES ?= $(shell nproc)
 CI_LANES := $(shell echo $$(( $(CI_CORES) >= 8 ? $(CI_CORES) / 8 : 0 )))
 CI_STEP_CORES := $(shell echo $$(( $(CI_CORES) < 4 ? $(CI_CORES) : 4 )))
-CI_TOP_FUNCTION_CORES := $(shell echo $$(( $(CI_CORES) - 4 * $(CI_LANES) )))
+CI_HOLDOFF_FUNCTION_CORES := $(shell echo $$(( $(CI_CORES) - 4 * $(CI_LANES) )))
 CI_JOBS := $(shell echo $$(( 1 + $(CI_LANES) )))
 
 # the order in which the steps start, the tile's flow early since four steps wait for it
-CI_START_ORDER = top-function tile-flow tile-views top-early tile-equiv tile-early tile-floorplan tile-function top-fourstate tile-fourstate
+CI_START_ORDER = holdoff-function tile-flow tile-views holdoff-early top-early tile-equiv tile-early tile-floorplan \
+                 top-function tile-function holdoff-fourstate top-fourstate tile-fourstate
 
 # The tile is laid out through global placement. The top is synthesized and checked early against
 # views of that placed tile, which are kept apart from the signed-off views, as is the top's netlist.
@@ -21,6 +23,7 @@ CI_TILE_STAGE = gplace
 CI_TILE_DIR = $(CI_DIR)/trig_tile
 CI_TILE_VIEWS = $(CI_TILE_DIR)/views
 CI_TOP_DIR = $(CI_DIR)/trig_top
+CI_HOLDOFF_DIR = $(CI_DIR)/trig_top_holdoff
 # the routed tile's clock insertion a corner in ps, midway between the min and max tree paths of
 # its signed-off views at a 40 ps clock slew
 CI_TILE_INSERTION = SS:151 TT:113 FF:91
@@ -30,7 +33,7 @@ CI_TILE_INSERTION = SS:151 TT:113 FF:91
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/*.result
-	@echo "$(CI_CORES) cores: $(CI_JOBS) steps at a time, $(CI_STEP_CORES) threads a step, $(CI_TOP_FUNCTION_CORES) for top-function"
+	@echo "$(CI_CORES) cores: $(CI_JOBS) steps at a time, $(CI_STEP_CORES) threads a step, $(CI_HOLDOFF_FUNCTION_CORES) for holdoff-function"
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps || true
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -53,7 +56,7 @@ $(CI_DIR)/%.result:
 	echo "$$(date +%T) $$(cat $@)"
 
 $(patsubst %,$(CI_DIR)/%.result,tile-equiv tile-early tile-views tile-floorplan): $(CI_DIR)/tile-flow.result
-$(CI_DIR)/top-early.result: $(CI_DIR)/tile-views.result
+$(patsubst %,$(CI_DIR)/%.result,top-early holdoff-early): $(CI_DIR)/tile-views.result
 
 # within make ci, a step that waits for another fails when that one did
 ci_needs = $(if $(CI_RUN),@grep -q '^PASS' $(CI_DIR)/$(1).result || { echo "FAIL: $(1) failed and left nothing to check"; exit 1; })
@@ -62,14 +65,25 @@ ci_needs = $(if $(CI_RUN),@grep -q '^PASS' $(CI_DIR)/$(1).result || { echo "FAIL
 ci-tile-function:
 	signoff run signoff/trig_tile.toml --only lock,design,bench,mutants,coverage -j $(CI_STEP_CORES) --out $(CI_DIR)/tile_function
 
+# The delivered top is judged on the patched copy of the sources. Release 1.0's top is frozen: its
+# bench runs at every landing, while its mutants and coverage, which only a change of its RTL or
+# bench could move, are left to make signoff.
+ci-holdoff-function:
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/trig_top_holdoff.toml --only lock,design,bench,mutants,coverage -j $(CI_HOLDOFF_FUNCTION_CORES) \
+	    --out $(CI_DIR)/holdoff_function
+
 ci-top-function:
-	signoff run signoff/trig_top.toml --only lock,design,bench,mutants,coverage -j $(CI_TOP_FUNCTION_CORES) --out $(CI_DIR)/top_function
+	signoff run signoff/trig_top.toml --only lock,design,bench -j $(CI_STEP_CORES) --out $(CI_DIR)/top_function
 
 ci-tile-fourstate:
 	$(MAKE) --no-print-directory fourstate LEVEL=trig_tile
 
 ci-top-fourstate:
 	$(MAKE) --no-print-directory fourstate LEVEL=trig_top
+
+ci-holdoff-fourstate:
+	$(MAKE) --no-print-directory fourstate LEVEL=trig_top_holdoff
 
 # tile layout
 ci-tile-flow:
@@ -105,15 +119,22 @@ $(CI_TILE_VIEWS)/trig_tile_%.lib: build/trig_tile/$(CI_TILE_STAGE).odb flow/ci/p
 	    VIEW_DATABASE=$(CURDIR)/$< VIEW_CLOCK_LATENCY=$(lastword $(subst :, ,$(filter $*:%,$(CI_TILE_INSERTION)))) \
 	    > $(CI_TILE_VIEWS)/$*.log 2>&1 || { tail -20 $(CI_TILE_VIEWS)/$*.log; exit 1; }
 
-# top synthesis against the placed views, then its early check
-# The early check finds the tile's views where signoff/trig_top.toml names them. Without a [vars] entry
-# tile_views there to point at the placed views, it would leave the tile's paths unjudged, so the step fails.
-CI_TILE_VIEWS_VAR := $(shell grep -s '^tile_views *=' signoff/trig_top.toml)
+# Each top is synthesized against the placed views, then early-checked. The early check finds the
+# tile's views where signoff/trig_top.common.toml names them. Without a [vars] entry tile_views there
+# to point at the placed views, it would leave the tile's paths unjudged, so the step fails.
+CI_TILE_VIEWS_VAR := $(shell grep -s '^tile_views *=' signoff/trig_top.common.toml)
+
+define ci_top_early
+	$(call ci_needs,tile-views)
+	$(MAKE) --no-print-directory $(1)-synth BUILD_DIR=$(2) TILE_VIEWS=$(CI_TILE_VIEWS) \
+	    SYNTH_NETLIST_FILES=$(2)/synth.v NUM_CORES=$(CI_STEP_CORES)
+	signoff run signoff/$(3).toml --early $(2)/synth.v $(if $(CI_TILE_VIEWS_VAR),-D tile_views=$(CI_TILE_VIEWS)) \
+	    -j $(CI_STEP_CORES) --out $(CI_DIR)/$(1)_early
+	@$(if $(CI_TILE_VIEWS_VAR),true,echo "FAIL $(1)-early: signoff/trig_top.common.toml has no tile_views under [vars], so the tile's views were not read"; exit 1)
+endef
 
 ci-top-early:
-	$(call ci_needs,tile-views)
-	$(MAKE) --no-print-directory top-synth BUILD_DIR=$(CI_TOP_DIR) TILE_VIEWS=$(CI_TILE_VIEWS) \
-	    SYNTH_NETLIST_FILES=$(CI_TOP_DIR)/synth.v NUM_CORES=$(CI_STEP_CORES)
-	signoff run signoff/trig_top.toml --early $(CI_TOP_DIR)/synth.v $(if $(CI_TILE_VIEWS_VAR),-D tile_views=$(CI_TILE_VIEWS)) \
-	    -j $(CI_STEP_CORES) --out $(CI_DIR)/top_early
-	@$(if $(CI_TILE_VIEWS_VAR),true,echo "FAIL top-early: signoff/trig_top.toml has no tile_views under [vars], so the tile's views were not read"; exit 1)
+	$(call ci_top_early,top,$(CI_TOP_DIR),trig_top)
+
+ci-holdoff-early:
+	$(call ci_top_early,holdoff,$(CI_HOLDOFF_DIR),trig_top_holdoff)

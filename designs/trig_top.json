@@ -58,7 +58,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1 +reg_period_ns=2.5",
@@ -66,12 +66,7 @@
       "+test=registers +reg_period_ns=1.25",
       "+test=resets",
       "+test=hits +reg_period_ns=2.5",
-      "+test=refine +reg_period_ns=2.5",
-      "+test=holdoff +reg_period_ns=2.5",
-      "+test=holdoff_long +reg_period_ns=2.5",
-      "+test=holdoff_resets",
-      "+test=holdoff_window +seed=3",
-      "+test=holdoff_window +seed=4 +reg_period_ns=2.5"
+      "+test=refine +reg_period_ns=2.5"
     ]
   },
   "spec": "doc/specification.rst",

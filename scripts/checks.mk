@@ -69,7 +69,7 @@ endef
 
 checks:
 	@status=0; \
-	for check in $(CHECKS_$(LEVEL)); do \
+	for check in $(CHECKS_$(BASE_LEVEL)); do \
 	    $(CHECK_MAKE) $$check LEVEL=$(LEVEL) STAGE=$(STAGE) || status=1; \
 	done; \
 	exit $$status
@@ -77,7 +77,7 @@ checks:
 check-fanout:
 	$(call run_check,fanout,FANOUT_LIMIT=$(FANOUT_LIMIT) RESET_PORTS='$(RESET_PORTS)')
 
-ifeq ($(LEVEL),trig_top)
+ifeq ($(BASE_LEVEL),trig_top)
 check-latency:
 	@env -u ADDITIONAL_LEFS -u ADDITIONAL_LIBS $(CHECK_MAKE) check-latency LEVEL=trig_tile STAGE=$(TILE_STAGE) BUILD_DIR=$(TILE_BUILD_DIR)
 	$(call run_check,latency,LATENCY_FROM='$(LATENCY_FROM_trig_top)' LATENCY_TO='$(LATENCY_TO_trig_top)' \
@@ -85,8 +85,8 @@ check-latency:
 	    BLOCK_LATENCY_LIMIT=$(BLOCK_LATENCY_LIMIT) PART_LATENCY_FILE=build/checks/trig_tile/latency_$(TILE_STAGE).txt)
 else
 check-latency:
-	$(call run_check,latency,LATENCY_FROM='$(LATENCY_FROM_$(LEVEL))' LATENCY_TO='$(LATENCY_TO_$(LEVEL))' \
-	    LATENCY_LIMIT=$(LATENCY_LIMIT_$(LEVEL)) LATENCY_FILE=$(CHECKS_DIR)/latency_$(STAGE).txt)
+	$(call run_check,latency,LATENCY_FROM='$(LATENCY_FROM_$(BASE_LEVEL))' LATENCY_TO='$(LATENCY_TO_$(BASE_LEVEL))' \
+	    LATENCY_LIMIT=$(LATENCY_LIMIT_$(BASE_LEVEL)) LATENCY_FILE=$(CHECKS_DIR)/latency_$(STAGE).txt)
 endif
 
 ifeq ($(LEVEL),trig_tile)
@@ -100,7 +100,7 @@ check-stage:
 endif
 
 check-util:
-	$(call run_check,utilization,UTILIZATION=$(UTILIZATION_$(LEVEL)) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE))
+	$(call run_check,utilization,UTILIZATION=$(UTILIZATION_$(BASE_LEVEL)) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE))
 
 check-slvt:
 	$(call run_check,slvt,SLVT_LIMIT=$(SLVT_LIMIT))
@@ -114,8 +114,8 @@ check-floorplan:
 
 .PHONY: check-floorplan-layout
 check-floorplan-layout:
-	$(call run_check,floorplan_check,ROUTING_LAYER_LIMIT=$(ROUTING_LAYER_LIMIT_$(LEVEL)) \
-	    WEST_PINS='$(WEST_PINS_$(LEVEL))' UPPER_EAST_PINS='$(UPPER_EAST_PINS_$(LEVEL))' \
-	    MIDDLE_EAST_PINS='$(MIDDLE_EAST_PINS_$(LEVEL))' KEEPOUT_COLUMNS='$(KEEPOUT_COLUMNS_$(LEVEL))' \
-	    CHANNEL_MASTER=trig_tile CHANNEL_LIMIT=$(CHANNEL_LIMIT) MACRO_ORIENTS='$(MACRO_ORIENTS_$(LEVEL))' \
-	    WEST_PIN_MACROS='$(WEST_PIN_MACROS_$(LEVEL))' SCAN_CHAINS=$(SCAN_CHAINS_$(LEVEL)))
+	$(call run_check,floorplan_check,ROUTING_LAYER_LIMIT=$(ROUTING_LAYER_LIMIT_$(BASE_LEVEL)) \
+	    WEST_PINS='$(WEST_PINS_$(BASE_LEVEL))' UPPER_EAST_PINS='$(UPPER_EAST_PINS_$(BASE_LEVEL))' \
+	    MIDDLE_EAST_PINS='$(MIDDLE_EAST_PINS_$(BASE_LEVEL))' KEEPOUT_COLUMNS='$(KEEPOUT_COLUMNS_$(BASE_LEVEL))' \
+	    CHANNEL_MASTER=trig_tile CHANNEL_LIMIT=$(CHANNEL_LIMIT) MACRO_ORIENTS='$(MACRO_ORIENTS_$(BASE_LEVEL))' \
+	    WEST_PIN_MACROS='$(WEST_PIN_MACROS_$(BASE_LEVEL))' SCAN_CHAINS=$(SCAN_CHAINS_$(BASE_LEVEL)))

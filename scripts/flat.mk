@@ -21,9 +21,9 @@ PART_SKEW_LIMIT = $(SKEW_LIMIT_trig_tile)
 level_file = $(shell if [ -f build/signoff/$(1)/$(2) ] && ! [ build/$(1)/final.odb -nt build/signoff/$(1)/$(2) ]; \
                      then echo build/signoff/$(1)/$(2); else echo build/$(1)/$(3); fi)
 flat_netlists = $(call level_file,$(LEVEL),layout/final.v,final.v) \
-                $(if $(filter trig_top,$(LEVEL)),$(call level_file,$(FLAT_PART),layout/final.v,final.v))
+                $(if $(filter trig_top,$(BASE_LEVEL)),$(call level_file,$(FLAT_PART),layout/final.v,final.v))
 flat_spef = $(call level_file,$(LEVEL),parasitics/$(1).spef,final.spef)
-flat_part_spef = $(if $(filter trig_top,$(LEVEL)),$(call level_file,$(FLAT_PART),parasitics/$(1).spef,final.spef))
+flat_part_spef = $(if $(filter trig_top,$(BASE_LEVEL)),$(call level_file,$(FLAT_PART),parasitics/$(1).spef,final.spef))
 
 # Liberty of a corner, every threshold the levels use, and the SRAM's typical view at the top.
 # The sequential files are read from run-time copies in which a clock gate held open still passes
@@ -33,20 +33,20 @@ flat_sequential = $(foreach vt,$(FLAT_VTS),build/flat/liberty/asap7sc7p5t_SEQ_$(
 FLAT_KINDS = AO:211120 INVBUF:220122 OA:211120 SIMPLE:211120
 flat_libraries = $(foreach vt,$(FLAT_VTS),$(foreach kind,$(FLAT_KINDS), \
                      $(NLDM_DIR)/asap7sc7p5t_$(word 1,$(subst :, ,$(kind)))_$(vt)_$(1)_nldm_$(word 2,$(subst :, ,$(kind))).lib.gz)) \
-                 $(call flat_sequential,$(1)) $(if $(filter trig_top,$(LEVEL)),$(NLDM_DIR)/$(SRAM).lib)
+                 $(call flat_sequential,$(1)) $(if $(filter trig_top,$(BASE_LEVEL)),$(NLDM_DIR)/$(SRAM).lib)
 
 build/flat/liberty/%.lib: $(NLDM_DIR)/%.lib
 	@mkdir -p $(@D)
 	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
 
-FLAT_SETTINGS = DESIGN_NAME=$(LEVEL) NETLIST_FILES='$(strip $(flat_netlists))' \
-                PART_CELL=$(if $(filter trig_top,$(LEVEL)),$(FLAT_PART))
+FLAT_SETTINGS = DESIGN_NAME=$(BASE_LEVEL) NETLIST_FILES='$(strip $(flat_netlists))' \
+                PART_CELL=$(if $(filter trig_top,$(BASE_LEVEL)),$(FLAT_PART))
 
 # One session a mode and corner, side by side.
 define flat_session
 	MODE=$(1) CORNER=$(2) LIBERTY_FILES='$(strip $(call flat_libraries,$(2)))' \
 	    SPEF_FILE=$(call flat_spef,$(2)) PART_SPEF_FILE=$(call flat_part_spef,$(2)) \
-	    SDC_FILE=$(FLAT_SDC_DIR)/$(LEVEL).$(1).sdc REPORT_FILE=$(FLAT_DIR)/$(3)_$(1)_$(2).rpt $(FLAT_SETTINGS) $(4) \
+	    SDC_FILE=$(FLAT_SDC_DIR)/$(BASE_LEVEL).$(1).sdc REPORT_FILE=$(FLAT_DIR)/$(3)_$(1)_$(2).rpt $(FLAT_SETTINGS) $(4) \
 	    $(FLAT_TOOL) -no_init -no_splash -threads 1 -exit scripts/$(3).tcl > $(FLAT_DIR)/$(3)_$(1)_$(2).log 2>&1
 endef
 
@@ -73,7 +73,7 @@ check-clock: $(call flat_sequential,SS) $(call flat_sequential,FF)
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	$(foreach corner,$(FLAT_CORNERS),( $(call flat_session,func,$(corner),clock_report,CLOCK_NAME=$(FLAT_CLOCK) \
-	    INSERTION_LIMIT=$(INSERTION_LIMIT_$(LEVEL)) SKEW_LIMIT=$(SKEW_LIMIT_$(LEVEL)) PART_CLOCK_PIN=$(FLAT_PART_CLOCK) \
+	    INSERTION_LIMIT=$(INSERTION_LIMIT_$(BASE_LEVEL)) SKEW_LIMIT=$(SKEW_LIMIT_$(BASE_LEVEL)) PART_CLOCK_PIN=$(FLAT_PART_CLOCK) \
 	    PART_INSERTION_LIMIT=$(PART_INSERTION_LIMIT) PART_SKEW_LIMIT=$(PART_SKEW_LIMIT)) ) & ) wait; \
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_result,clock_report_func_$(corner));) \
 	exit $$status
