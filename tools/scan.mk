@@ -13,8 +13,8 @@ SCAN_KIT_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
 SCAN_BLOCKS.trig_top = build/trig_tile/final.v
 SCAN_MACROS.trig_top = models/fakeram7_64x256.v
 SCAN_DEFINES.trig_top = +define+SCAN_TOP
-SCAN_BLOCKS = $(SCAN_BLOCKS.$(LEVEL))
-SCAN_MACROS = $(SCAN_MACROS.$(LEVEL))
+SCAN_BLOCKS = $(SCAN_BLOCKS.$(BASE_LEVEL))
+SCAN_MACROS = $(SCAN_MACROS.$(BASE_LEVEL))
 
 .PHONY: scan-shift
 
@@ -28,10 +28,10 @@ $(SCAN_CELL_DIR)/asap7_%.v: $(SCAN_KIT_MODELS)
 scan-shift: $(SCAN_CELLS)
 	@mkdir -p $(SCAN_DIR)
 	@test -f $(SCAN_NETLIST) || { echo "scan shift $(LEVEL): no netlist $(SCAN_NETLIST)"; exit 1; }
-	python3 tb/scan/scan_chains.py $(SCAN_NETLIST) --top $(LEVEL) \
+	python3 tb/scan/scan_chains.py $(SCAN_NETLIST) --top $(BASE_LEVEL) \
 	    $(addprefix --block ,$(SCAN_BLOCKS)) $(addprefix --cells ,$(SCAN_CELLS) $(SCAN_MACROS)) \
 	    --table $(SCAN_DIR)/chains.txt --include $(SCAN_DIR)/scan_chains.svh
-	@printf '%s\n' -I$(SCAN_DIR) $(SCAN_DEFINES.$(LEVEL)) $(SCAN_CELLS) $(SCAN_MACROS) $(SCAN_BLOCKS) \
+	@printf '%s\n' -I$(SCAN_DIR) $(SCAN_DEFINES.$(BASE_LEVEL)) $(SCAN_CELLS) $(SCAN_MACROS) $(SCAN_BLOCKS) \
 	    $(SCAN_NETLIST) tb/scan/scan_shift_tb.sv > $(SCAN_DIR)/files.f
 	@start=$$(date +%s); \
 	$(SIM_EXE) sim -f $(SCAN_DIR)/files.f --top scan_shift_tb --seed 1 --threads 4 -nospecify \
