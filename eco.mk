@@ -31,10 +31,11 @@ $(ECO_SOURCE)/patched: $(ECO_PATCHES) $(wildcard rtl/*.v tb/*.sv tb/*.svh tb/mod
 	touch $@
 
 $(RTL_FILES): $(ECO_SOURCE)/patched ;
+$(BUILD_DIR)/synth.key: $(ECO_SOURCE)/patched
 
 # release 1.0's routed top, which must be the released layout
 $(ECO_DIR)/start.key: FORCE
-	env $(addprefix -u ,$(CONFIG_VARIABLES)) $(MAKE) --no-print-directory -j 1 final LEVEL=$(ECO_START_LEVEL)
+	@env $(addprefix -u ,$(CONFIG_VARIABLES)) $(MAKE) --no-print-directory -j 1 final LEVEL=$(ECO_START_LEVEL)
 	@sum=$$(md5sum < $(ECO_START_DIR)/final.def | cut -d' ' -f1); \
 	echo "release 1.0 top final DEF md5 $$sum, released $(ECO_START_DEF_MD5)"; \
 	[ "$$sum" = $(ECO_START_DEF_MD5) ] || { echo "FAIL: build/trig_top is not release 1.0's layout"; exit 1; }

@@ -688,6 +688,49 @@ its other ports face registers of the top in the adjacent strip.
 outputs, and its input delay is taken as 445 ps, the triggers' budget on the
 same interface.
 
+ECO of release 1.1
+------------------
+
+Release 1.0 is frozen. rtl/ and the flow scripts of both levels are release
+1.0's, and the stages of the Makefile build release 1.0's routed top in
+build/trig_top from them. The holdoff is a change of the top alone, kept as
+patches of the RTL and of the bench in eco/holdoff/, which make applies to a
+copy of rtl/ and tb/ in build/trig_top_holdoff/source. Synthesis of the change,
+its equivalence proof and its bench read that copy. The ECO steps take release
+1.0's routed database through patch, placement, clock leaves, scan, repair,
+routing and a fix on the routed wires to the delivered top in
+build/trig_top_holdoff, which is filled, extracted and written as GDS like any
+routed database.
+
+Three sign-off configurations judge the block: ``trig_tile``, ``trig_top``
+(release 1.0's top as released) and ``trig_top_holdoff`` (the delivered top).
+The last has the same limits as the top, a frozen table against release 1.0's
+routed top and the ECO's own goals below. The hand-off is the delivered top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - figure
+     - goal
+     - derivation
+   * - cells moved
+     - 0
+     - start cells are locked during every legalization of the ECO
+   * - cells resized
+     - 0
+     - repairs are open to the changed nets and new cells alone
+   * - cells added
+     - at most 1,100
+     - twice the change's planned 550 cells (150 scan flops and 400 gates),
+       the margin that the limits give a synthesized cell count, since the
+       patch copies whole changed cones and the repairs add buffers
+   * - nets rerouted
+     - at most 7,750
+     - five nets for each of the 1,549 nets that the change touches, because
+       the route step plans every global route anew and the detailed router
+       moves neighbouring wires to make way (run 021 moved three for each)
+
 Change history
 --------------
 
@@ -709,3 +752,8 @@ Change history
      - a burst of edges gives one trigger and not one in every cycle, as the
        holdoff of an oscilloscope does. The windows follow from the register
        port's uncertain write cycle (design review, finding C1).
+   * - 1.2
+     - no change of function or layout. The holdoff's RTL and bench became
+       patches of release 1.0's frozen sources, and the delivered top has a
+       sign-off configuration of its own with the ECO's goals.
+     - the form that the requirements give an ECO

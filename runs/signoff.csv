@@ -17,16 +17,32 @@ trig_tile,wire_length_um,129317
 trig_top,bench_band_samples_per_cycle,64
 trig_top,bench_recon_samples_per_cycle,128
 trig_top,bench_trigger_latency_cycles,13
-trig_top,cell_area_um2,4008.95
+trig_top,cell_area_um2,3919.4
 trig_top,core_area_um2,62010.9
 trig_top,die_area_um2,75048.6
 trig_top,excepted_endpoints,268
 trig_top,exceptions,14
-trig_top,hold_slack_ns,0.007371
+trig_top,hold_slack_ns,0.00903
 trig_top,max_delays_ns,0.8889
 trig_top,period_ns,0.8889
-trig_top,power_mw,151.312
-trig_top,setup_slack_ns,0.062738
-trig_top,synth_cells,15450
-trig_top,timed_endpoints,31450
-trig_top,wire_length_um,384038
+trig_top,power_mw,151.201
+trig_top,setup_slack_ns,0.069069
+trig_top,synth_cells,14961
+trig_top,timed_endpoints,30914
+trig_top,wire_length_um,366745
+trig_top_holdoff,bench_band_samples_per_cycle,64
+trig_top_holdoff,bench_recon_samples_per_cycle,128
+trig_top_holdoff,bench_trigger_latency_cycles,13
+trig_top_holdoff,cell_area_um2,4008.95
+trig_top_holdoff,core_area_um2,62010.9
+trig_top_holdoff,die_area_um2,75048.6
+trig_top_holdoff,excepted_endpoints,268
+trig_top_holdoff,exceptions,14
+trig_top_holdoff,hold_slack_ns,0.007371
+trig_top_holdoff,max_delays_ns,0.8889
+trig_top_holdoff,period_ns,0.8889
+trig_top_holdoff,power_mw,151.312
+trig_top_holdoff,setup_slack_ns,0.062738
+trig_top_holdoff,synth_cells,15450
+trig_top_holdoff,timed_endpoints,31450
+trig_top_holdoff,wire_length_um,384038

@@ -22,4 +22,4 @@ max = 1100
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7900
+max = 7750
