@@ -581,6 +581,25 @@ package tile_plan_pkg;
 
             for (int episode = 0; episode < 30; episode++)
                 random_episode(percents[episode % 5]);
+
+            // pulses of 400 samples with gaps after every fifth word, so that the count crosses
+            // into the upper byte of both width counters between gaps
+            plain_levels(2'b00, 300, 300);
+            send(MIDDLE, 16);
+            long_gapped(HIGH_LEVEL, MIDDLE);
+            send(LOW_LEVEL, 16);
+            long_gapped(MIDDLE, LOW_LEVEL);
+            send(HIGH_LEVEL, 16);
+            long_gapped(MIDDLE, HIGH_LEVEL);
+        endfunction
+
+        function void long_gapped(input int value, input int after);
+            for (int w = 0; w < 50; w++) begin
+                send(value, 8);
+                if (w % 5 == 4)
+                    idle(1 + w % 3);
+            end
+            send(after, 16);
         endfunction
 
         // filter sums at the 14-bit extremes and beyond the exact bound
@@ -786,6 +805,27 @@ package tile_plan_pkg;
             send(HIGH_LEVEL, 4);
         endfunction
 
+        // both edges of each pulse in one word
+        function void to_word_start(input int value);
+            while (pending.size() != 0)
+                send(value);
+        endfunction
+
+        function void short_pulses(input int width);
+            send(MIDDLE, 9);
+            to_word_start(MIDDLE);
+            send(HIGH_LEVEL, width);
+            send(MIDDLE, 9);
+            send(LOW_LEVEL, 9);
+            to_word_start(LOW_LEVEL);
+            send(MIDDLE, width);
+            send(LOW_LEVEL, 9);
+            send(HIGH_LEVEL, 9);
+            to_word_start(HIGH_LEVEL);
+            send(MIDDLE, width);
+            send(HIGH_LEVEL, 9);
+        endfunction
+
         function void test_widths();
             // widths around each power of two, both modes
             for (int bit_index = 0; bit_index < 13; bit_index++) begin
@@ -844,6 +884,15 @@ package tile_plan_pkg;
             send(HIGH_LEVEL, 8);
             send(MIDDLE, 65534);
             send(HIGH_LEVEL, 8);
+
+            // short pulses against limits of one upper bit, which alone puts every width of
+            // one word below the limit
+            for (int bit_index = 3; bit_index < 16; bit_index++)
+                for (int mode = 0; mode < 4; mode += 3) begin
+                    plain_levels(mode, 1 << bit_index, 1 << bit_index);
+                    for (int width = 1; width < 8; width++)
+                        short_pulses(width);
+                end
         endfunction
 
         // every machine in both directions, on y = x
