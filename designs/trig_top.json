@@ -66,7 +66,8 @@
       "+test=registers +reg_period_ns=1.25",
       "+test=resets",
       "+test=hits +reg_period_ns=2.5",
-      "+test=refine +reg_period_ns=2.5"
+      "+test=refine +reg_period_ns=2.5",
+      "+test=reads +reg_period_ns=2.5"
     ]
   },
   "spec": "doc/specification.rst",

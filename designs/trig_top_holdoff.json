@@ -70,8 +70,8 @@
       "+test=holdoff +reg_period_ns=2.5",
       "+test=holdoff_long +reg_period_ns=2.5",
       "+test=holdoff_resets",
-      "+test=holdoff_window +seed=3",
-      "+test=holdoff_window +seed=4 +reg_period_ns=2.5"
+      "+test=holdoff_window +seed=3 +second_seed=4 +second_reg_period_ns=2.5",
+      "+test=reads +reg_period_ns=2.5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1237,3 +1237,120 @@
         require_triggers(400);
         finish_run();
     endtask
+
+    // reads among triggers: every channel register and the ID, read over and over while pulses
+    // of three samples on both bands trigger every channel at full rate
+    function automatic logic [63:0] pulse_word(input int start);
+        logic [63:0] word;
+        for (int k = 0; k < 8; k++)
+            word[8*k +: 8] = 8'((k >= start && k < start + 3) ? 50 : -50);
+        return word;
+    endfunction
+
+    bit reads_running = 1'b0;
+
+    // the reconstruction is noise, so that the refinement finds crossings all over the search
+    task automatic feed_pulses(input int per_mille);
+        step_t step;
+        logic [63:0] word;
+        while (reads_running) begin
+            while (script.size() < 8) begin
+                step = '0;
+                for (int c = 0; c < 4; c++) begin
+                    word = chance(per_mille) ? pulse_word(pick(0, 4)) : band_fill(-50);
+                    step.band_use[2*c +: 2] = 2'b11;
+                    step.band_valid[2*c +: 2] = 2'b11;
+                    step.band_data[128*c +: 128] = {word, word};
+                    step.recon_use[c] = 1'b1;
+                    step.recon_valid[c] = 1'b1;
+                    step.recon_data[256*c +: 256] = {noise64(), noise64(), noise64(), noise64()};
+                end
+                script.push_back(step);
+            end
+            @(posedge clk);
+        end
+    endtask
+
+    task automatic test_reads();
+        int sweeps = 6;
+        int per_mille = 400;
+        int registers = $size(channel_written, 2);
+        int other;
+        logic [15:0] addresses [$];
+        logic [15:0] swap;
+        longint checked [4];
+        longint seen [4];
+        longint inexact [4];
+        longint during [4];
+        int reads = 0;
+        void'($value$plusargs("sweeps=%d", sweeps));
+        power_up();
+        for (int c = 0; c < 4; c++) begin
+            directed_setup(c, c % 2);
+            channel_setting[c][2] = 32'(7 + 13*c);
+            channel_setting[c][3] = 32'(3 + 5*c);
+            channel_setting[c][4] = 32'(level(pick(-30, 30), pick(-30, 30)));
+        end
+        start_channels(4'hf);
+        pulse_time_clear();
+        wait_cycles(40);
+
+        for (int c = 0; c < 4; c++) begin
+            checked[c] = triggers[c];
+            seen[c] = dut_triggers[c];
+            inexact[c] = 0;
+            during[c] = 0;
+        end
+        reads_running = 1'b1;
+        fork
+            feed_pulses(per_mille);
+            while (reads_running) begin
+                @(negedge clk);
+                for (int c = 0; c < 4; c++) begin
+                    if (!model_exact[c])
+                        inexact[c]++;
+                    if (access_open && access_read && trig_valid[c] === 1'b1)
+                        during[c]++;
+                end
+            end
+            begin
+                for (int sweep = 0; sweep < sweeps; sweep++) begin
+                    addresses.delete();
+                    for (int c = 0; c < 4; c++)
+                        for (int r = 0; r < registers; r++)
+                            addresses.push_back(channel_address(c, r));
+                    addresses.push_back(ID_ADDRESS);
+                    for (int k = addresses.size() - 1; k > 0; k--) begin
+                        other = pick(0, k);
+                        swap = addresses[k];
+                        addresses[k] = addresses[other];
+                        addresses[other] = swap;
+                    end
+                    foreach (addresses[k]) begin
+                        if (addresses[k] == ID_ADDRESS)
+                            read_expect(ID_ADDRESS, ID_VALUE);
+                        else
+                            read_expect(addresses[k], channel_written[addresses[k][5:4]][addresses[k][3:0]]);
+                        reads++;
+                    end
+                end
+                wait_cycles(20);
+                reads_running = 1'b0;
+            end
+        join
+        drain();
+
+        // every cycle of the reads compared, and every trigger that issued
+        for (int c = 0; c < 4; c++) begin
+            $display("channel %0d: %0d triggers among %0d reads, %0d of them while a read was open",
+                     c, triggers[c] - checked[c], reads, during[c]);
+            if (inexact[c] != 0)
+                fail($sformatf("channel %0d: the model left %0d cycles among the reads uncompared", c, inexact[c]));
+            if (triggers[c] - checked[c] != dut_triggers[c] - seen[c])
+                fail($sformatf("channel %0d: %0d triggers issued among the reads, %0d compared", c,
+                               dut_triggers[c] - seen[c], triggers[c] - checked[c]));
+            if (during[c] < reads)
+                fail($sformatf("channel %0d: only %0d triggers while a read was open", c, during[c]));
+        end
+        finish_run();
+    endtask

@@ -1018,6 +1018,7 @@ module trig_top_tb;
             "resets":    test_resets();
             "hits":      test_hits();
             "refine":    test_refine();
+            "reads":     test_reads();
             default:     fail($sformatf("unknown test %s", test_name));
         endcase
     end

@@ -1,8 +1,7 @@
-diff --git a/tb/model/top_model.sv b/tb/model/top_model.sv
-index 1b9efaa..a060fbf 100644
---- a/tb/model/top_model.sv
-+++ b/tb/model/top_model.sv
-@@ -20,11 +20,12 @@ module top_model (
+diff -ruN a/tb/model/top_model.sv b/tb/model/top_model.sv
+--- a/tb/model/top_model.sv	2026-12-21 01:08:46.160087612 +0000
++++ b/tb/model/top_model.sv	2026-12-21 01:08:46.161606950 +0000
+@@ -20,11 +20,12 @@
      output logic [3:0]    trig_valid,
      output logic [191:0]  trig_time,
      output logic [3:0]    trig_exact,
@@ -17,7 +16,7 @@ index 1b9efaa..a060fbf 100644
      localparam int TOP_STAGES = 7;
  
      // core cycles after a core reset before a request is served
-@@ -94,13 +95,14 @@ module top_model (
+@@ -94,13 +95,14 @@
              4'd2:    return 32'hff;
              4'd3:    return 32'h1f;
              4'd4:    return 32'hffff;
@@ -33,7 +32,7 @@ index 1b9efaa..a060fbf 100644
  
      // numbering, reconstruction words and qualifier counters
      longint      cycle = 0;
-@@ -116,6 +118,7 @@ module top_model (
+@@ -116,6 +118,7 @@
      logic        pipe_valid [TOP_STAGES][4];
      logic [47:0] pipe_time [TOP_STAGES][4];
      logic        pipe_known [TOP_STAGES][4];
@@ -41,7 +40,7 @@ index 1b9efaa..a060fbf 100644
  
      // register accesses
      logic        toggle_seen = 1'b0;
-@@ -138,6 +141,16 @@ module top_model (
+@@ -138,6 +141,16 @@
      int          gap_tail [8];
      int          low_run [8];
      int          quiet [4];
@@ -58,7 +57,7 @@ index 1b9efaa..a060fbf 100644
  
      initial begin
          access_done = 1'b0;
-@@ -146,15 +159,21 @@ module top_model (
+@@ -146,15 +159,21 @@
          trig_time = 192'd0;
          trig_exact = 4'hf;
          time_known = 4'd0;
@@ -81,7 +80,7 @@ index 1b9efaa..a060fbf 100644
                  channel_reg[c][r] = 32'd0;
              for (int d = 0; d < 2; d++)
                  qualify[c][d] = 4'd0;
-@@ -164,6 +183,7 @@ module top_model (
+@@ -164,6 +183,7 @@
                  pipe_valid[s][c] = 1'b0;
                  pipe_time[s][c] = 48'd0;
                  pipe_known[s][c] = 1'b0;
@@ -89,7 +88,7 @@ index 1b9efaa..a060fbf 100644
              end
          end
          for (int i = 0; i < 16; i++) begin
-@@ -238,6 +258,8 @@ module top_model (
+@@ -238,6 +258,8 @@
          int tile, channel, register;
          logic [31:0] value;
          bit en_before, en_after, arm_before, arm_after;
@@ -98,7 +97,7 @@ index 1b9efaa..a060fbf 100644
  
          cycle = cycle + 1;
          tile_rst_n <= core_ready;
-@@ -253,10 +275,14 @@ module top_model (
+@@ -253,10 +275,14 @@
              open_disturb = 4'd0;
              dirty = dirty & ~clean_on_close;
              clean_on_close = 8'd0;
@@ -114,7 +113,7 @@ index 1b9efaa..a060fbf 100644
          end
          if (access_toggle != toggle_seen) begin
              toggle_seen = access_toggle;
-@@ -282,14 +308,21 @@ module top_model (
+@@ -282,14 +308,21 @@
              dirty = 8'd0;
              clean_on_close = 8'd0;
              gap_open = 8'd0;
@@ -137,7 +136,7 @@ index 1b9efaa..a060fbf 100644
                      channel_reg[c][r] = 32'd0;
                  for (int d = 0; d < 2; d++)
                      qualify[c][d] = 4'd0;
-@@ -299,12 +332,14 @@ module top_model (
+@@ -299,12 +332,14 @@
                      pipe_valid[s][c] = 1'b0;
                      pipe_time[s][c] = 48'd0;
                      pipe_known[s][c] = 1'b0;
@@ -152,19 +151,19 @@ index 1b9efaa..a060fbf 100644
          end else begin
              // tile response
              if (busy && cfg_rvalid[busy_tile]) begin
-@@ -327,8 +362,10 @@ module top_model (
-                     tile = int'(target);
-                     en_before = tile_shadow[tile][0][0];
+@@ -329,8 +364,10 @@
                      en_after = (req_write && req_addr[7:0] == 8'h00) ? req_wdata[0] : en_before;
--                    if (en_before || en_after)
-+                    if (en_before || en_after) begin
+ 
+                     // a read changes nothing, so only writes open a window
+-                    if (req_write && (en_before || en_after))
++                    if (req_write && (en_before || en_after)) begin
                          open_disturb[tile/2] = 1'b1;
 +                        tile_open[tile] = 1'b1;
 +                    end
                      if (req_write && en_before && en_after && tile_mask(req_addr[7:0]) != 32'd0)
                          dirty[tile] = 1'b1;
                      if (req_write && en_before && !en_after)
-@@ -349,7 +386,7 @@ module top_model (
+@@ -351,7 +388,7 @@
                      busy = 1'b1;
                      busy_tile = tile;
                  end else begin
@@ -173,7 +172,7 @@ index 1b9efaa..a060fbf 100644
                          channel = int'(req_addr[5:4]);
                          register = int'(req_addr[3:0]);
                          arm_before = channel_reg[channel][0][0];
-@@ -387,6 +424,7 @@ module top_model (
+@@ -389,6 +426,7 @@
                      pipe_valid[s][c] = pipe_valid[s-1][c];
                      pipe_time[s][c] = pipe_time[s-1][c];
                      pipe_known[s][c] = pipe_known[s-1][c];
@@ -181,7 +180,7 @@ index 1b9efaa..a060fbf 100644
                  end
              end
  
-@@ -413,6 +451,7 @@ module top_model (
+@@ -415,6 +453,7 @@
                  end
                  pipe_valid[0][c] = pass[0] || pass[1];
                  pipe_known[0][c] = known_ring[slot];
@@ -189,7 +188,7 @@ index 1b9efaa..a060fbf 100644
                  if (pass[0] && (!pass[1] || index[0] <= index[1]))
                      pipe_time[0][c] = refine(c, int'(index[0]), 1'b0, number_ring[slot], cycle);
                  else if (pass[1])
-@@ -421,11 +460,8 @@ module top_model (
+@@ -423,11 +462,8 @@
                      pipe_time[0][c] = 48'd0;
              end
  
@@ -202,7 +201,7 @@ index 1b9efaa..a060fbf 100644
  
              // enabling gaps: band_valid stays low until four cycles after the acknowledge
              for (int t = 0; t < 8; t++) begin
-@@ -433,6 +469,8 @@ module top_model (
+@@ -435,6 +471,8 @@
                      dirty[t] = 1'b1;
                  if (gap_tail[t] > 0)
                      gap_tail[t]--;
@@ -211,7 +210,7 @@ index 1b9efaa..a060fbf 100644
              end
  
              // outputs are exact once nothing has disturbed the channel for the pipeline,
-@@ -440,7 +478,46 @@ module top_model (
+@@ -442,7 +480,46 @@
              for (int c = 0; c < 4; c++) begin
                  disturbed[c] = open_disturb[c] || dirty[2*c] || dirty[2*c+1];
                  quiet[c] = disturbed[c] ? 0 : (quiet[c] < 1000 ? quiet[c] + 1 : quiet[c]);
@@ -259,10 +258,9 @@ index 1b9efaa..a060fbf 100644
              end
          end
      end
-diff --git a/tb/top_tests.svh b/tb/top_tests.svh
-index 70f4766..5d9bb28 100644
---- a/tb/top_tests.svh
-+++ b/tb/top_tests.svh
+diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
+--- a/tb/top_tests.svh	2026-12-21 01:08:46.160109137 +0000
++++ b/tb/top_tests.svh	2026-12-21 01:08:46.161629023 +0000
 @@ -49,14 +49,19 @@
      // sustained full rate: every band and reconstruction valid in every cycle
      task automatic test_workload();
@@ -304,18 +302,63 @@ index 70f4766..5d9bb28 100644
              default: return 32'h0;
          endcase
      endfunction
-@@ -1237,3 +1246,388 @@
-         require_triggers(400);
-         finish_run();
+@@ -1272,6 +1281,7 @@
      endtask
+ 
+     task automatic test_reads();
++        int holdoffs [4] = '{2, 5, 11, 23};
+         int sweeps = 6;
+         int per_mille = 400;
+         int registers = $size(channel_written, 2);
+@@ -1282,6 +1292,7 @@
+         longint seen [4];
+         longint inexact [4];
+         longint during [4];
++        longint dropped [4];
+         int reads = 0;
+         void'($value$plusargs("sweeps=%d", sweeps));
+         power_up();
+@@ -1290,6 +1301,7 @@
+             channel_setting[c][2] = 32'(7 + 13*c);
+             channel_setting[c][3] = 32'(3 + 5*c);
+             channel_setting[c][4] = 32'(level(pick(-30, 30), pick(-30, 30)));
++            channel_setting[c][5] = 32'(holdoffs[c]);
+         end
+         start_channels(4'hf);
+         pulse_time_clear();
+@@ -1298,6 +1310,7 @@
+         for (int c = 0; c < 4; c++) begin
+             checked[c] = triggers[c];
+             seen[c] = dut_triggers[c];
++            dropped[c] = held[c];
+             inexact[c] = 0;
+             during[c] = 0;
+         end
+@@ -1342,8 +1355,8 @@
+ 
+         // every cycle of the reads compared, and every trigger that issued
+         for (int c = 0; c < 4; c++) begin
+-            $display("channel %0d: %0d triggers among %0d reads, %0d of them while a read was open",
+-                     c, triggers[c] - checked[c], reads, during[c]);
++            $display("channel %0d: %0d triggers among %0d reads, %0d of them while a read was open, %0d held off",
++                     c, triggers[c] - checked[c], reads, during[c], held[c] - dropped[c]);
+             if (inexact[c] != 0)
+                 fail($sformatf("channel %0d: the model left %0d cycles among the reads uncompared", c, inexact[c]));
+             if (triggers[c] - checked[c] != dut_triggers[c] - seen[c])
+@@ -1351,6 +1364,406 @@
+                                dut_triggers[c] - seen[c], triggers[c] - checked[c]));
+             if (during[c] < reads)
+                 fail($sformatf("channel %0d: only %0d triggers while a read was open", c, during[c]));
++            if (held[c] - dropped[c] < reads)
++                fail($sformatf("channel %0d: only %0d triggers held off among the reads", c, held[c] - dropped[c]));
++        end
++        finish_run();
++    endtask
 +
 +    // holdoff cases: a pulse of three samples on both bands gives one qualified trigger a word
 +    function automatic void put_pulse(input int at, input int c, input int start);
-+        logic [63:0] word;
-+        for (int k = 0; k < 8; k++)
-+            word[8*k +: 8] = 8'((k >= start && k < start + 3) ? 50 : -50);
-+        put_band(at, 2*c, word);
-+        put_band(at, 2*c + 1, word);
++        put_band(at, 2*c, pulse_word(start));
++        put_band(at, 2*c + 1, pulse_word(start));
 +    endfunction
 +
 +    function automatic void mark_timeline();
@@ -627,77 +670,92 @@ index 70f4766..5d9bb28 100644
 +        int slot [4];
 +        longint seen [4];
 +        longint checked [4];
++        int draws = 1;
++        longint unsigned second_seed = 0;
 +        void'($value$plusargs("rounds=%d", rounds));
++        if ($value$plusargs("second_seed=%d", second_seed))
++            draws = 2;
 +        power_up();
 +        for (int c = 0; c < 4; c++)
 +            directed_setup(c, 0);
 +        ready_channels(4'hf);
 +        pulse_time_clear();
 +
-+        for (int round = 0; round < rounds; round++) begin
-+            for (int c = 0; c < 4; c++) begin
-+                old_holdoff[c] = pairs[(c + round) % 4][0];
-+                new_holdoff[c] = pairs[(c + round) % 4][1];
-+                if (round > 0)
-+                    disarm(c);
-+                set_holdoff(c, old_holdoff[c]);
++        for (int draw = 0; draw < draws; draw++) begin
++            // a second draw goes on from the first with its own seed, set as the run's seed is,
++            // and may take reg_clk to another period while the port is idle
++            if (draw == 1) begin
++                source.state = 64'h2545_f491_4f6c_dd1d ^ (second_seed * 64'h9e37_79b9_7f4a_7c15);
++                void'($value$plusargs("second_reg_period_ns=%f", reg_period_ns));
++                $display("second draw: seed %0d, reg_clk %0.1f ns", second_seed, reg_period_ns);
 +            end
-+            wait_cycles(40);
 +
-+            // arming writes
-+            for (int c = 0; c < 4; c++) begin
-+                seen[c] = dut_triggers[c];
-+                checked[c] = triggers[c];
-+            end
-+            mark_timeline();
-+            for (int c = 0; c < 4; c++)
-+                window_train(c, train, pick(3, 9), old_holdoff[c], old_holdoff[c], slot[c]);
-+            fork
-+                play_timeline();
-+                begin
-+                    wait_cycles(pick(0, 60));
-+                    for (int c = 0; c < 4; c++)
-+                        arm(c);
-+                    require_before(train - 40, "the arming writes");
++            for (int round = 0; round < rounds; round++) begin
++                for (int c = 0; c < 4; c++) begin
++                    old_holdoff[c] = pairs[(c + round) % 4][0];
++                    new_holdoff[c] = pairs[(c + round) % 4][1];
++                    if (draw > 0 || round > 0)
++                        disarm(c);
++                    set_holdoff(c, old_holdoff[c]);
 +                end
-+            join
-+            check_pulses();
-+            for (int c = 0; c < 4; c++) begin
-+                require_exact_from(c, slot[c]);
-+                $display("round %0d, arming, channel %0d, H %0d: %0d triggers not compared", round, c,
-+                         old_holdoff[c], (dut_triggers[c] - seen[c]) - (triggers[c] - checked[c]));
-+            end
-+            wait_cycles(1100);
++                wait_cycles(40);
 +
-+            // HOLDOFF writes to armed channels, one at a time, each starting before the pulses
-+            // of its channel, so that no holdoff from before the write covers its window
-+            for (int c = 0; c < 4; c++) begin
-+                seen[c] = dut_triggers[c];
-+                checked[c] = triggers[c];
++                // arming writes
++                for (int c = 0; c < 4; c++) begin
++                    seen[c] = dut_triggers[c];
++                    checked[c] = triggers[c];
++                end
 +                mark_timeline();
-+                window_train(c, train / 2, pick(3, 9), old_holdoff[c] > new_holdoff[c] ? old_holdoff[c] : new_holdoff[c],
-+                             new_holdoff[c], slot[c]);
++                for (int c = 0; c < 4; c++)
++                    window_train(c, train, pick(3, 9), old_holdoff[c], old_holdoff[c], slot[c]);
 +                fork
 +                    play_timeline();
 +                    begin
-+                        set_holdoff(c, new_holdoff[c]);
-+                        require_before(train / 2 - 40, "the HOLDOFF write");
++                        wait_cycles(pick(0, 60));
++                        for (int c = 0; c < 4; c++)
++                            arm(c);
++                        require_before(train - 40, "the arming writes");
 +                    end
 +                join
 +                check_pulses();
-+                require_exact_from(c, slot[c]);
-+                $display("round %0d, HOLDOFF %0d to %0d, channel %0d: %0d triggers not compared", round,
-+                         old_holdoff[c], new_holdoff[c], c, (dut_triggers[c] - seen[c]) - (triggers[c] - checked[c]));
++                for (int c = 0; c < 4; c++) begin
++                    require_exact_from(c, slot[c]);
++                    $display("draw %0d, round %0d, arming, channel %0d, H %0d: %0d triggers not compared", draw,
++                             round, c, old_holdoff[c], (dut_triggers[c] - seen[c]) - (triggers[c] - checked[c]));
++                end
++                wait_cycles(1100);
++
++                // HOLDOFF writes to armed channels, one at a time, each starting before the pulses
++                // of its channel, so that no holdoff from before the write covers its window
++                for (int c = 0; c < 4; c++) begin
++                    seen[c] = dut_triggers[c];
++                    checked[c] = triggers[c];
++                    mark_timeline();
++                    window_train(c, train / 2, pick(3, 9),
++                                 old_holdoff[c] > new_holdoff[c] ? old_holdoff[c] : new_holdoff[c],
++                                 new_holdoff[c], slot[c]);
++                    fork
++                        play_timeline();
++                        begin
++                            set_holdoff(c, new_holdoff[c]);
++                            require_before(train / 2 - 40, "the HOLDOFF write");
++                        end
++                    join
++                    check_pulses();
++                    require_exact_from(c, slot[c]);
++                    $display("draw %0d, round %0d, HOLDOFF %0d to %0d, channel %0d: %0d triggers not compared",
++                             draw, round, old_holdoff[c], new_holdoff[c], c,
++                             (dut_triggers[c] - seen[c]) - (triggers[c] - checked[c]));
++                end
++                wait_cycles(1100);
 +            end
-+            wait_cycles(1100);
-+        end
-+        finish_run();
-+    endtask
-diff --git a/tb/trig_top_tb.sv b/tb/trig_top_tb.sv
-index 98cc5d9..e2644ff 100644
---- a/tb/trig_top_tb.sv
-+++ b/tb/trig_top_tb.sv
-@@ -16,7 +16,7 @@ module trig_top_tb;
+         end
+         finish_run();
+     endtask
+diff -ruN a/tb/trig_top_tb.sv b/tb/trig_top_tb.sv
+--- a/tb/trig_top_tb.sv	2026-12-21 01:08:46.160241048 +0000
++++ b/tb/trig_top_tb.sv	2026-12-21 01:08:46.161761741 +0000
+@@ -16,7 +16,7 @@
      localparam int TAPS = 8;
      localparam int REG_TIMEOUT = 400;
      localparam logic [15:0] ID_ADDRESS = 16'h9000;
@@ -706,7 +764,7 @@ index 98cc5d9..e2644ff 100644
  
      // clocks
      real period_ns = 0.8889;
-@@ -96,6 +96,7 @@ module trig_top_tb;
+@@ -96,6 +96,7 @@
      wire  [191:0]  model_time;
      wire  [3:0]    model_exact;
      wire  [3:0]    model_known;
@@ -714,7 +772,7 @@ index 98cc5d9..e2644ff 100644
  
      top_model model (
          .clk(clk),
-@@ -115,7 +116,8 @@ module trig_top_tb;
+@@ -115,7 +116,8 @@
          .trig_valid(model_valid),
          .trig_time(model_time),
          .trig_exact(model_exact),
@@ -724,7 +782,7 @@ index 98cc5d9..e2644ff 100644
      );
  
      // random numbers, the same in every simulator; class methods stay out of line, where a task
-@@ -370,6 +372,9 @@ module trig_top_tb;
+@@ -370,6 +372,9 @@
      longint compared [4];
      longint triggers [4];
      longint dut_triggers [4];
@@ -734,7 +792,7 @@ index 98cc5d9..e2644ff 100644
      bit     delta_known = 1'b0;
      longint delta = 0;
      longint first_trigger_cycle = -1;
-@@ -379,6 +384,8 @@ module trig_top_tb;
+@@ -379,6 +384,8 @@
              compared[c] = 0;
              triggers[c] = 0;
              dut_triggers[c] = 0;
@@ -743,7 +801,7 @@ index 98cc5d9..e2644ff 100644
          end
      end
  
-@@ -394,8 +401,11 @@ module trig_top_tb;
+@@ -394,8 +401,11 @@
              for (int c = 0; c < 4; c++) begin
                  dut_time = trig_time[48*c +: 48];
                  expected_time = model_time[48*c +: 48];
@@ -755,7 +813,7 @@ index 98cc5d9..e2644ff 100644
                      if (c == 0 && first_trigger_cycle < 0 && mark_cycle >= 0 && bench_cycle > mark_cycle)
                          first_trigger_cycle = bench_cycle;
                  end
-@@ -406,6 +416,8 @@ module trig_top_tb;
+@@ -406,6 +416,8 @@
                      if (trig_valid[c] !== model_valid[c])
                          fail($sformatf("channel %0d: trig_valid %b, model %b (time 0x%012h)",
                                         c, trig_valid[c], model_valid[c], expected_time));
@@ -764,7 +822,7 @@ index 98cc5d9..e2644ff 100644
                      if (model_valid[c]) begin
                          triggers[c]++;
                          if (model_known[c]) begin
-@@ -681,15 +693,15 @@ module trig_top_tb;
+@@ -681,15 +693,15 @@
      // what the bench last wrote, so that a new setting writes only what changed
      logic [31:0] tile_setting [8][128];
      logic [31:0] tile_written [8][128];
@@ -783,7 +841,7 @@ index 98cc5d9..e2644ff 100644
                  channel_setting[c][r] = 32'd0;
          forget_configuration();
      end
-@@ -700,7 +712,7 @@ module trig_top_tb;
+@@ -700,7 +712,7 @@
              for (int a = 0; a < 128; a++)
                  tile_written[t][a] = 32'd0;
          for (int c = 0; c < 4; c++)
@@ -792,7 +850,7 @@ index 98cc5d9..e2644ff 100644
                  channel_written[c][r] = 32'd0;
      endfunction
  
-@@ -723,7 +735,7 @@ module trig_top_tb;
+@@ -723,7 +735,7 @@
      endtask
  
      task automatic program_channel(input int c);
@@ -801,7 +859,7 @@ index 98cc5d9..e2644ff 100644
              if (channel_setting[c][r] !== channel_written[c][r])
                  write_channel(c, r, channel_setting[c][r]);
      endtask
-@@ -969,8 +981,8 @@ module trig_top_tb;
+@@ -969,8 +981,8 @@
          drain();
          wait_cycles(40);
          for (int c = 0; c < 4; c++)
@@ -812,7 +870,7 @@ index 98cc5d9..e2644ff 100644
          $display("%0d register accesses, %0d cycles", accesses, bench_cycle);
          $display("BENCH PASS");
          $finish;
-@@ -1012,13 +1024,17 @@ module trig_top_tb;
+@@ -1012,14 +1024,18 @@
          source.state = source.state ^ (seed_value * 64'h9e37_79b9_7f4a_7c15);
          $display("test %s, seed %0d, clk %0.4f ns, reg_clk %0.1f ns", test_name, seed_value, period_ns, reg_period_ns);
          case (test_name)
@@ -822,6 +880,7 @@ index 98cc5d9..e2644ff 100644
 -            "resets":    test_resets();
 -            "hits":      test_hits();
 -            "refine":    test_refine();
+-            "reads":     test_reads();
 -            default:     fail($sformatf("unknown test %s", test_name));
 +            "workload":       test_workload();
 +            "random":         test_random();
@@ -829,6 +888,7 @@ index 98cc5d9..e2644ff 100644
 +            "resets":         test_resets();
 +            "hits":           test_hits();
 +            "refine":         test_refine();
++            "reads":          test_reads();
 +            "holdoff":        test_holdoff();
 +            "holdoff_long":   test_holdoff_long();
 +            "holdoff_resets": test_holdoff_resets();

@@ -327,7 +327,9 @@ module top_model (
                     tile = int'(target);
                     en_before = tile_shadow[tile][0][0];
                     en_after = (req_write && req_addr[7:0] == 8'h00) ? req_wdata[0] : en_before;
-                    if (en_before || en_after)
+
+                    // a read changes nothing, so only writes open a window
+                    if (req_write && (en_before || en_after))
                         open_disturb[tile/2] = 1'b1;
                     if (req_write && en_before && en_after && tile_mask(req_addr[7:0]) != 32'd0)
                         dirty[tile] = 1'b1;
@@ -354,7 +356,7 @@ module top_model (
                         register = int'(req_addr[3:0]);
                         arm_before = channel_reg[channel][0][0];
                         arm_after = (req_write && register == 0) ? req_wdata[0] : arm_before;
-                        if (arm_before || arm_after)
+                        if (req_write && (arm_before || arm_after))
                             open_disturb[channel] = 1'b1;
                         if (req_write)
                             channel_reg[channel][register] = req_wdata & channel_mask(4'(register));
