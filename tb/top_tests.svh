@@ -216,7 +216,7 @@
                 read_expect(tile_address(t, a), tile_written[t][a]);
         end
         for (int c = 0; c < 4; c++)
-            for (int r = 0; r < 5; r++)
+            for (int r = 0; r < $size(channel_written, 2); r++)
                 read_expect(channel_address(c, r), channel_written[c][r]);
         read_expect(ID_ADDRESS, ID_VALUE);
     endtask
@@ -407,6 +407,8 @@
     endfunction
 
     int sums_level [8];
+    logic [31:0] first_tile [8][128];
+    logic [31:0] first_channel [4][5];
 
     task automatic sums_settings();
         for (int t = 0; t < 8; t++) begin
@@ -461,9 +463,22 @@
                 fail($sformatf("channel %0d: only %0d triggers checked in the filter sums", c, triggers[c] - earlier[c]));
     endtask
 
+    // The terms take the slots in turn, and s moves with the tile, phase, tap and turn after
+    // the first, which has s at 7 throughout.
+    task automatic pair_coefficients(input int turn);
+        int slot, shift;
+        for (int t = 0; t < 8; t++)
+            for (int a = 0; a < 64; a++) begin
+                slot = (t + a / 8 + a % 8 + turn) % 3;
+                shift = turn == 0 ? 7 : (t + a / 8 + a % 8 + turn) % 8;
+                tile_setting[t][8'h40 + a] = 32'((15'(5'h18 | shift) << (5 * slot)) |
+                                                 (15'(5'h10 | shift) << (5 * ((slot + 1) % 3))) |
+                                                 (15'h10 << (5 * ((slot + 2) % 3))));
+            end
+    endtask
+
     task automatic test_registers();
         int patterns = 128;
-        int slot;
         logic [31:0] data;
         void'($value$plusargs("patterns=%d", patterns));
         power_up();
@@ -476,6 +491,13 @@
         write_every_register();
         all_reads();
         decode_reads();
+        first_tile = tile_written;
+        first_channel = channel_written;
+
+        // with bit 7 set the coefficient page selects nothing, at any phase and tap
+        for (int t = 0; t < 8; t++)
+            for (int a = 8'h80; a < 8'hc0; a++)
+                read_expect(tile_address(t, a), 32'd0);
 
         // a read straight after a write of the same register
         for (int t = 0; t < 8; t += 3) begin
@@ -491,20 +513,32 @@
         pulse_time_clear();
         sums_round(patterns);
 
-        // every tap as -128 + 128 + 1, the terms moving from slot to slot
-        for (int t = 0; t < 8; t++)
-            for (int a = 0; a < 64; a++) begin
-                slot = (t + a / 8 + a % 8) % 3;
-                tile_setting[t][8'h40 + a] = 32'((15'h1f << (5 * slot)) | (15'h17 << (5 * ((slot + 1) % 3))) |
-                                                 (15'h10 << (5 * ((slot + 2) % 3))));
-            end
+        // every tap as -128 + 128 + 1, then as -2^s + 2^s + 1 with the terms in the other slots
+        pair_coefficients(0);
         sums_round(patterns);
         for (int t = 0; t < 8; t++)
             sums_level[t] = -1;
+        pair_coefficients(1);
         sums_round(patterns);
         for (int t = 0; t < 8; t++)
             sums_level[t] = pick(-100, 100);
+        pair_coefficients(2);
         sums_round(patterns);
+
+        // every register but the coefficients at the complement of its value read back above, so
+        // that each of its bits has read back as a one and as a zero
+        for (int t = 0; t < 8; t++)
+            for (int a = 0; a < 8; a++)
+                write_own_tile(t, a, ~first_tile[t][a]);
+        for (int c = 0; c < 4; c++)
+            for (int r = 0; r < $size(channel_written, 2); r++)
+                write_own_channel(c, r, ~first_channel[c][r]);
+        for (int t = 0; t < 8; t++)
+            for (int a = 0; a < 8; a++)
+                read_expect(tile_address(t, a), a == 7 ? 32'(TAPS) : tile_written[t][a]);
+        for (int c = 0; c < 4; c++)
+            for (int r = 0; r < $size(channel_written, 2); r++)
+                read_expect(channel_address(c, r), channel_written[c][r]);
         finish_run();
     endtask
 
@@ -716,6 +750,7 @@
     task automatic test_resets();
         logic [31:0] data;
         logic [15:0] addr;
+        longint earlier [4];
 
         power_up();
         settle_reads();
@@ -725,29 +760,52 @@
         engine_on = 4'b0011;
         wait_cycles(400);
 
-        // core reset alone in traffic; channel 0 ends low, so stale history would show below
+        // Core reset alone in traffic. Every low band ends at -100 and every high band at 100,
+        // and band samples stop two cycles before the reset, so that the reset alone clears the
+        // history that would show below. A valid cycle in reset would clear it too.
         engine_on = 4'b0010;
-        rest_word[0] = band_fill(-100);
-        rest_word[1] = band_fill(-100);
+        for (int t = 0; t < 8; t++)
+            rest_word[t] = band_fill(t % 2 ? 100 : -100);
         wait_cycles(30);
+        engine_on = 4'b0000;
+        wait_cycles(2);
+        rest_valid = 8'h00;
+        wait_cycles(2);
         core_reset(6);
-        rest_valid = 8'hfc;
         wait_cycles(4);
         settle_reads();
 
-        // channel 0 restarts with a filter that looks five samples back, with no band samples
-        // until it is armed, so that its first word meets the cleared history
-        for (int t = 0; t < 2; t++) begin
+        // Every channel restarts with a filter that looks five samples back and the edge machine,
+        // with no band samples until it is armed. Against the old history the high band's first
+        // word would fall and the low band's first word would rise, so that history left by the
+        // reset in either tile gives a trigger at slot 2 or 5. Only the low band's rise at slot 8
+        // triggers.
+        for (int t = 0; t < 8; t++) begin
             for (int p = 0; p < 8; p++)
                 for (int k = 0; k < 8; k++)
                     tile_setting[t][8'h40 + 8*p + k] = (k == 5) ? 32'(coefficient::encode(1)) : 32'd0;
             tile_setting[t][1] = 32'd0;
         end
-        start_channels(4'b0001);
+        for (int c = 0; c < 4; c++) begin
+            tile_setting[2*c][2] = level(20, -20);
+            channel_setting[c][1] = 32'd0;
+        end
+        start_channels(4'hf);
         wait_cycles(40);
-        put_band(0, 0, band_samples(100, 100, 100, -100, -100, -100, -100, -100));
-        put_band(0, 1, band_samples(100, 100, 100, -100, -100, -100, -100, -100));
+        for (int c = 0; c < 4; c++) begin
+            earlier[c] = triggers[c];
+            put_band(0, 2*c + 1, band_fill(-100));
+            put_band(1, 2*c + 1, band_fill(-100));
+            put_band(2, 2*c + 1, band_fill(100));
+            put_band(2, 2*c, band_fill(100));
+            put_band(5, 2*c, band_fill(-100));
+            put_band(8, 2*c, band_fill(100));
+        end
         play_timeline();
+        for (int c = 0; c < 4; c++)
+            if (triggers[c] - earlier[c] != 1)
+                fail($sformatf("channel %0d: %0d triggers after the reset, the case gives one", c,
+                               triggers[c] - earlier[c]));
         rest_valid = 8'hff;
 
         // triggers before the first time_clear count from the reset
@@ -1154,7 +1212,55 @@
         select_machine(4'b1000, 3);
         gapped_runts(4'b1000);
         aligned_runts(4'b1000);
+        quiet_restart();
         finish_run();
+    endtask
+
+    // Tiles enabled under a gap of zero samples, which level A does not decide, and full rate
+    // from then on, so that level states and width flags come from valid cycles alone. Each low
+    // band first falls below level B with no runt begun, then rises to A at sample 3 after no
+    // event of A since the enable. A high-band rise at sample 0 qualifies a low-band rise two
+    // cycles on, and a high-band fall at sample 0 the low band's fall at sample 0 two cycles on.
+    task automatic quiet_restart();
+        longint earlier [4];
+        stop_channels(4'hf);
+        for (int c = 0; c < 4; c++) begin
+            directed_setup(c, 3);
+            tile_setting[2*c][4] = 32'd0;
+            tile_setting[2*c][5] = 32'd65535;
+            tile_setting[2*c][6] = 32'd65535;
+            earlier[c] = triggers[c];
+        end
+        quiet_gaps = 1'b1;
+        start_channels(4'hf);
+        quiet_gaps = 1'b0;
+        wait_cycles(40);
+
+        // a fall below B with no runt begun, then a positive runt
+        for (int c = 0; c < 4; c++) begin
+            put_band(10, 2*c, band_fill(-90));
+            put_band(14, 2*c, band_fill(-90));
+        end
+        play_timeline();
+
+        // a glitch of 12 samples
+        select_machine(4'hf, 2);
+        for (int c = 0; c < 4; c++) begin
+            put_band(10, 2*c, band_step(-50, 50, 3));
+            put_band(11, 2*c, band_step(50, -50, 7));
+        end
+        play_timeline();
+
+        select_machine(4'hf, 0);
+        for (int c = 0; c < 4; c++) begin
+            put_band(10, 2*c + 1, band_fill(50));
+            put_band(12, 2*c, band_step(-50, 50, 3));
+        end
+        play_timeline();
+        for (int c = 0; c < 4; c++)
+            if (triggers[c] - earlier[c] != 4)
+                fail($sformatf("channel %0d: %0d triggers after the quiet restart, the cases give four", c,
+                               triggers[c] - earlier[c]));
     endtask
 
     // refinement: one trigger every three cycles, with its two reconstruction words built around it

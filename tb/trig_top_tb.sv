@@ -192,6 +192,7 @@ module trig_top_tb;
     // stimulus
     step_t        script [$];
     logic [7:0]   gap_force = 8'd0;
+    bit           quiet_gaps = 1'b0;
     logic [3:0]   engine_on = 4'd0;
     int           band_gap_rate = 0;
     int           recon_gap_rate = 0;
@@ -324,7 +325,7 @@ module trig_top_tb;
         for (int t = 0; t < 8; t++) begin
             if (gap_force[t]) begin
                 next_band_valid[t] = 1'b0;
-                next_band_data[64*t +: 64] = noise64();
+                next_band_data[64*t +: 64] = quiet_gaps ? 64'd0 : noise64();
             end else if (step.band_use[t]) begin
                 next_band_valid[t] = step.band_valid[t];
                 next_band_data[64*t +: 64] = step.band_data[64*t +: 64];

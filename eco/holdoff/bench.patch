@@ -1,6 +1,6 @@
 diff -ruN a/tb/model/top_model.sv b/tb/model/top_model.sv
---- a/tb/model/top_model.sv	2026-12-21 01:08:46.160087612 +0000
-+++ b/tb/model/top_model.sv	2026-12-21 01:08:46.161606950 +0000
+--- a/tb/model/top_model.sv	2026-12-21 01:08:46.167225098 +0000
++++ b/tb/model/top_model.sv	2026-12-21 01:08:46.168988940 +0000
 @@ -20,11 +20,12 @@
      output logic [3:0]    trig_valid,
      output logic [191:0]  trig_time,
@@ -259,8 +259,8 @@ diff -ruN a/tb/model/top_model.sv b/tb/model/top_model.sv
          end
      end
 diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
---- a/tb/top_tests.svh	2026-12-21 01:08:46.160109137 +0000
-+++ b/tb/top_tests.svh	2026-12-21 01:08:46.161629023 +0000
+--- a/tb/top_tests.svh	2026-12-21 01:08:46.167383167 +0000
++++ b/tb/top_tests.svh	2026-12-21 01:08:46.169134614 +0000
 @@ -49,14 +49,19 @@
      // sustained full rate: every band and reconstruction valid in every cycle
      task automatic test_workload();
@@ -302,7 +302,16 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
              default: return 32'h0;
          endcase
      endfunction
-@@ -1272,6 +1281,7 @@
+@@ -408,7 +417,7 @@
+ 
+     int sums_level [8];
+     logic [31:0] first_tile [8][128];
+-    logic [31:0] first_channel [4][5];
++    logic [31:0] first_channel [4][6];
+ 
+     task automatic sums_settings();
+         for (int t = 0; t < 8; t++) begin
+@@ -1378,6 +1387,7 @@
      endtask
  
      task automatic test_reads();
@@ -310,7 +319,7 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
          int sweeps = 6;
          int per_mille = 400;
          int registers = $size(channel_written, 2);
-@@ -1282,6 +1292,7 @@
+@@ -1388,6 +1398,7 @@
          longint seen [4];
          longint inexact [4];
          longint during [4];
@@ -318,7 +327,7 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
          int reads = 0;
          void'($value$plusargs("sweeps=%d", sweeps));
          power_up();
-@@ -1290,6 +1301,7 @@
+@@ -1396,6 +1407,7 @@
              channel_setting[c][2] = 32'(7 + 13*c);
              channel_setting[c][3] = 32'(3 + 5*c);
              channel_setting[c][4] = 32'(level(pick(-30, 30), pick(-30, 30)));
@@ -326,7 +335,7 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
          end
          start_channels(4'hf);
          pulse_time_clear();
-@@ -1298,6 +1310,7 @@
+@@ -1404,6 +1416,7 @@
          for (int c = 0; c < 4; c++) begin
              checked[c] = triggers[c];
              seen[c] = dut_triggers[c];
@@ -334,7 +343,7 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
              inexact[c] = 0;
              during[c] = 0;
          end
-@@ -1342,8 +1355,8 @@
+@@ -1448,8 +1461,8 @@
  
          // every cycle of the reads compared, and every trigger that issued
          for (int c = 0; c < 4; c++) begin
@@ -345,7 +354,7 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
              if (inexact[c] != 0)
                  fail($sformatf("channel %0d: the model left %0d cycles among the reads uncompared", c, inexact[c]));
              if (triggers[c] - checked[c] != dut_triggers[c] - seen[c])
-@@ -1351,6 +1364,406 @@
+@@ -1457,6 +1470,406 @@
                                 dut_triggers[c] - seen[c], triggers[c] - checked[c]));
              if (during[c] < reads)
                  fail($sformatf("channel %0d: only %0d triggers while a read was open", c, during[c]));
@@ -753,8 +762,8 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
          finish_run();
      endtask
 diff -ruN a/tb/trig_top_tb.sv b/tb/trig_top_tb.sv
---- a/tb/trig_top_tb.sv	2026-12-21 01:08:46.160241048 +0000
-+++ b/tb/trig_top_tb.sv	2026-12-21 01:08:46.161761741 +0000
+--- a/tb/trig_top_tb.sv	2026-12-21 01:08:46.167244908 +0000
++++ b/tb/trig_top_tb.sv	2026-12-21 01:08:46.169008429 +0000
 @@ -16,7 +16,7 @@
      localparam int TAPS = 8;
      localparam int REG_TIMEOUT = 400;
@@ -782,7 +791,7 @@ diff -ruN a/tb/trig_top_tb.sv b/tb/trig_top_tb.sv
      );
  
      // random numbers, the same in every simulator; class methods stay out of line, where a task
-@@ -370,6 +372,9 @@
+@@ -371,6 +373,9 @@
      longint compared [4];
      longint triggers [4];
      longint dut_triggers [4];
@@ -792,7 +801,7 @@ diff -ruN a/tb/trig_top_tb.sv b/tb/trig_top_tb.sv
      bit     delta_known = 1'b0;
      longint delta = 0;
      longint first_trigger_cycle = -1;
-@@ -379,6 +384,8 @@
+@@ -380,6 +385,8 @@
              compared[c] = 0;
              triggers[c] = 0;
              dut_triggers[c] = 0;
@@ -801,7 +810,7 @@ diff -ruN a/tb/trig_top_tb.sv b/tb/trig_top_tb.sv
          end
      end
  
-@@ -394,8 +401,11 @@
+@@ -395,8 +402,11 @@
              for (int c = 0; c < 4; c++) begin
                  dut_time = trig_time[48*c +: 48];
                  expected_time = model_time[48*c +: 48];
@@ -813,7 +822,7 @@ diff -ruN a/tb/trig_top_tb.sv b/tb/trig_top_tb.sv
                      if (c == 0 && first_trigger_cycle < 0 && mark_cycle >= 0 && bench_cycle > mark_cycle)
                          first_trigger_cycle = bench_cycle;
                  end
-@@ -406,6 +416,8 @@
+@@ -407,6 +417,8 @@
                      if (trig_valid[c] !== model_valid[c])
                          fail($sformatf("channel %0d: trig_valid %b, model %b (time 0x%012h)",
                                         c, trig_valid[c], model_valid[c], expected_time));
@@ -822,7 +831,7 @@ diff -ruN a/tb/trig_top_tb.sv b/tb/trig_top_tb.sv
                      if (model_valid[c]) begin
                          triggers[c]++;
                          if (model_known[c]) begin
-@@ -681,15 +693,15 @@
+@@ -682,15 +694,15 @@
      // what the bench last wrote, so that a new setting writes only what changed
      logic [31:0] tile_setting [8][128];
      logic [31:0] tile_written [8][128];
@@ -841,7 +850,7 @@ diff -ruN a/tb/trig_top_tb.sv b/tb/trig_top_tb.sv
                  channel_setting[c][r] = 32'd0;
          forget_configuration();
      end
-@@ -700,7 +712,7 @@
+@@ -701,7 +713,7 @@
              for (int a = 0; a < 128; a++)
                  tile_written[t][a] = 32'd0;
          for (int c = 0; c < 4; c++)
@@ -850,7 +859,7 @@ diff -ruN a/tb/trig_top_tb.sv b/tb/trig_top_tb.sv
                  channel_written[c][r] = 32'd0;
      endfunction
  
-@@ -723,7 +735,7 @@
+@@ -724,7 +736,7 @@
      endtask
  
      task automatic program_channel(input int c);
@@ -859,7 +868,7 @@ diff -ruN a/tb/trig_top_tb.sv b/tb/trig_top_tb.sv
              if (channel_setting[c][r] !== channel_written[c][r])
                  write_channel(c, r, channel_setting[c][r]);
      endtask
-@@ -969,8 +981,8 @@
+@@ -970,8 +982,8 @@
          drain();
          wait_cycles(40);
          for (int c = 0; c < 4; c++)
@@ -870,7 +879,7 @@ diff -ruN a/tb/trig_top_tb.sv b/tb/trig_top_tb.sv
          $display("%0d register accesses, %0d cycles", accesses, bench_cycle);
          $display("BENCH PASS");
          $finish;
-@@ -1012,14 +1024,18 @@
+@@ -1013,14 +1025,18 @@
          source.state = source.state ^ (seed_value * 64'h9e37_79b9_7f4a_7c15);
          $display("test %s, seed %0d, clk %0.4f ns, reg_clk %0.1f ns", test_name, seed_value, period_ns, reg_period_ns);
          case (test_name)
