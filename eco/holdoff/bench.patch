@@ -1,6 +1,6 @@
 diff -ruN a/tb/model/top_model.sv b/tb/model/top_model.sv
---- a/tb/model/top_model.sv	2026-12-21 01:08:46.167225098 +0000
-+++ b/tb/model/top_model.sv	2026-12-21 01:08:46.168988940 +0000
+--- a/tb/model/top_model.sv	2026-12-21 01:08:15.912093981 +0000
++++ b/tb/model/top_model.sv	2026-12-21 01:08:15.913427958 +0000
 @@ -20,11 +20,12 @@
      output logic [3:0]    trig_valid,
      output logic [191:0]  trig_time,
@@ -259,8 +259,8 @@ diff -ruN a/tb/model/top_model.sv b/tb/model/top_model.sv
          end
      end
 diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
---- a/tb/top_tests.svh	2026-12-21 01:08:46.167383167 +0000
-+++ b/tb/top_tests.svh	2026-12-21 01:08:46.169134614 +0000
+--- a/tb/top_tests.svh	2026-12-21 01:08:15.912002431 +0000
++++ b/tb/top_tests.svh	2026-12-21 01:08:15.913600361 +0000
 @@ -49,14 +49,19 @@
      // sustained full rate: every band and reconstruction valid in every cycle
      task automatic test_workload();
@@ -294,7 +294,61 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
          $display("FIGURE band_samples_per_cycle %0d", band_sample_count / rate_cycles);
          $display("FIGURE recon_samples_per_cycle %0d", recon_sample_count / rate_cycles);
          $display("FIGURE trigger_latency_cycles %0d", latency);
-@@ -249,6 +257,7 @@
+@@ -178,15 +186,13 @@
+                     wait_cycles(pick(10, 300));
+                     enable_tiles(8'b1 << t);
+                 end
+-                default: begin
+-                    // writes that select no register, under traffic
+-                    write_reg(tile_address(pick(0, 7), 8'h08 + pick(0, 55)), random32());
+-                    write_reg(channel_address(pick(0, 3), pick(5, 15)), random32());
+-                    write_reg(16'ha000 | 16'(pick(0, 16'h5fff)), random32());
+-                    write_reg({4'(pick(0, 7)), 4'(pick(1, 15)), 8'(pick(0, 6))}, random32());
+-                end
++                default:
++                    traffic_strays(channels);
+             endcase
+         end
++
++        // the strays once more, so that every run writes HOLDOFF under traffic
++        traffic_strays(channels);
+         wait_cycles(1000);
+ 
+         // a channel that stayed quiet gets new settings once more
+@@ -204,9 +210,32 @@
+         for (int k = 0; k < 4; k++)
+             if (channels[k] && triggers[k] < rounds)
+                 fail($sformatf("channel %0d: only %0d triggers checked", k, triggers[k]));
++        $display("%0d HOLDOFF writes among the strays", stray_holdoffs);
++        if (held[0] + held[1] + held[2] + held[3] == 0)
++            fail("no trigger was held off after the HOLDOFF writes");
+         finish_run();
+     endtask
+ 
++    // Writes that select no register, under traffic, and one of HOLDOFF on an armed channel with
++    // its upper half set at random. The holdoff is kept to 30 cycles at most, because the window
++    // after the write only ends once H cycles pass without a trigger.
++    int stray_holdoffs = 0;
++
++    task automatic traffic_strays(input logic [3:0] channels);
++        int c = pick(0, 3);
++        logic [31:0] value = (random32() & 32'hffff_0000) | 32'(pick(2, 30));
++        write_reg(tile_address(pick(0, 7), 8'h08 + pick(0, 55)), random32());
++        write_reg(channel_address(pick(0, 3), pick(6, 15)), random32());
++        while (!channels[c])
++            c = pick(0, 3);
++        write_own_channel(c, 5, value);
++        read_expect(channel_address(c, 5), value & 32'hffff);
++        stray_holdoffs++;
++        $display("HOLDOFF of channel %0d set to %0d under traffic", c, value[15:0]);
++        write_reg(16'ha000 | 16'(pick(0, 16'h5fff)), random32());
++        write_reg({4'(pick(0, 7)), 4'(pick(1, 15)), 8'(pick(0, 6))}, random32());
++    endtask
++
+     // every register: reset values, unique values, read back, then reset again
+     task automatic all_reads();
+         for (int t = 0; t < 8; t++) begin
+@@ -249,6 +278,7 @@
              2: return 32'hff;
              3: return 32'h1f;
              4: return 32'hffff;
@@ -302,7 +356,7 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
              default: return 32'h0;
          endcase
      endfunction
-@@ -408,7 +417,7 @@
+@@ -408,7 +438,7 @@
  
      int sums_level [8];
      logic [31:0] first_tile [8][128];
@@ -311,7 +365,7 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
  
      task automatic sums_settings();
          for (int t = 0; t < 8; t++) begin
-@@ -1378,6 +1387,7 @@
+@@ -1378,6 +1408,7 @@
      endtask
  
      task automatic test_reads();
@@ -319,7 +373,7 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
          int sweeps = 6;
          int per_mille = 400;
          int registers = $size(channel_written, 2);
-@@ -1388,6 +1398,7 @@
+@@ -1388,6 +1419,7 @@
          longint seen [4];
          longint inexact [4];
          longint during [4];
@@ -327,7 +381,7 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
          int reads = 0;
          void'($value$plusargs("sweeps=%d", sweeps));
          power_up();
-@@ -1396,6 +1407,7 @@
+@@ -1396,6 +1428,7 @@
              channel_setting[c][2] = 32'(7 + 13*c);
              channel_setting[c][3] = 32'(3 + 5*c);
              channel_setting[c][4] = 32'(level(pick(-30, 30), pick(-30, 30)));
@@ -335,7 +389,7 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
          end
          start_channels(4'hf);
          pulse_time_clear();
-@@ -1404,6 +1416,7 @@
+@@ -1404,6 +1437,7 @@
          for (int c = 0; c < 4; c++) begin
              checked[c] = triggers[c];
              seen[c] = dut_triggers[c];
@@ -343,7 +397,7 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
              inexact[c] = 0;
              during[c] = 0;
          end
-@@ -1448,8 +1461,8 @@
+@@ -1448,8 +1482,8 @@
  
          // every cycle of the reads compared, and every trigger that issued
          for (int c = 0; c < 4; c++) begin
@@ -354,7 +408,7 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
              if (inexact[c] != 0)
                  fail($sformatf("channel %0d: the model left %0d cycles among the reads uncompared", c, inexact[c]));
              if (triggers[c] - checked[c] != dut_triggers[c] - seen[c])
-@@ -1457,6 +1470,406 @@
+@@ -1457,6 +1491,406 @@
                                 dut_triggers[c] - seen[c], triggers[c] - checked[c]));
              if (during[c] < reads)
                  fail($sformatf("channel %0d: only %0d triggers while a read was open", c, during[c]));
@@ -762,8 +816,8 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
          finish_run();
      endtask
 diff -ruN a/tb/trig_top_tb.sv b/tb/trig_top_tb.sv
---- a/tb/trig_top_tb.sv	2026-12-21 01:08:46.167244908 +0000
-+++ b/tb/trig_top_tb.sv	2026-12-21 01:08:46.169008429 +0000
+--- a/tb/trig_top_tb.sv	2026-12-21 01:08:15.912217752 +0000
++++ b/tb/trig_top_tb.sv	2026-12-21 01:08:15.913577024 +0000
 @@ -16,7 +16,7 @@
      localparam int TAPS = 8;
      localparam int REG_TIMEOUT = 400;
