@@ -761,8 +761,9 @@
         wait_cycles(400);
 
         // Core reset alone in traffic. Every low band ends at -100 and every high band at 100,
-        // and band samples stop two cycles before the reset, so that the reset alone clears the
-        // history that would show below. A valid cycle in reset would clear it too.
+        // and band samples stop two cycles before the reset. A valid cycle as the reset begins
+        // clears the history through its data, which would hide a reset that fails to open the
+        // history's clock gate.
         engine_on = 4'b0010;
         for (int t = 0; t < 8; t++)
             rest_word[t] = band_fill(t % 2 ? 100 : -100);
@@ -1251,6 +1252,7 @@
         end
         play_timeline();
 
+        // edges at sample 0, qualified across the bands
         select_machine(4'hf, 0);
         for (int c = 0; c < 4; c++) begin
             put_band(10, 2*c + 1, band_fill(50));

@@ -1,6 +1,6 @@
 diff -ruN a/tb/model/top_model.sv b/tb/model/top_model.sv
---- a/tb/model/top_model.sv	2026-12-21 01:08:15.912093981 +0000
-+++ b/tb/model/top_model.sv	2026-12-21 01:08:15.913427958 +0000
+--- a/tb/model/top_model.sv	2026-12-21 03:47:44.294782365 +0000
++++ b/tb/model/top_model.sv	2026-12-21 03:47:44.297463826 +0000
 @@ -20,11 +20,12 @@
      output logic [3:0]    trig_valid,
      output logic [191:0]  trig_time,
@@ -259,8 +259,8 @@ diff -ruN a/tb/model/top_model.sv b/tb/model/top_model.sv
          end
      end
 diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
---- a/tb/top_tests.svh	2026-12-21 01:08:15.912002431 +0000
-+++ b/tb/top_tests.svh	2026-12-21 01:08:15.913600361 +0000
+--- a/tb/top_tests.svh	2026-12-21 03:47:44.294553084 +0000
++++ b/tb/top_tests.svh	2026-12-21 03:47:44.298865286 +0000
 @@ -49,14 +49,19 @@
      // sustained full rate: every band and reconstruction valid in every cycle
      task automatic test_workload();
@@ -365,7 +365,7 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
  
      task automatic sums_settings();
          for (int t = 0; t < 8; t++) begin
-@@ -1378,6 +1408,7 @@
+@@ -1380,6 +1410,7 @@
      endtask
  
      task automatic test_reads();
@@ -373,7 +373,7 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
          int sweeps = 6;
          int per_mille = 400;
          int registers = $size(channel_written, 2);
-@@ -1388,6 +1419,7 @@
+@@ -1390,6 +1421,7 @@
          longint seen [4];
          longint inexact [4];
          longint during [4];
@@ -381,7 +381,7 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
          int reads = 0;
          void'($value$plusargs("sweeps=%d", sweeps));
          power_up();
-@@ -1396,6 +1428,7 @@
+@@ -1398,6 +1430,7 @@
              channel_setting[c][2] = 32'(7 + 13*c);
              channel_setting[c][3] = 32'(3 + 5*c);
              channel_setting[c][4] = 32'(level(pick(-30, 30), pick(-30, 30)));
@@ -389,7 +389,7 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
          end
          start_channels(4'hf);
          pulse_time_clear();
-@@ -1404,6 +1437,7 @@
+@@ -1406,6 +1439,7 @@
          for (int c = 0; c < 4; c++) begin
              checked[c] = triggers[c];
              seen[c] = dut_triggers[c];
@@ -397,7 +397,7 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
              inexact[c] = 0;
              during[c] = 0;
          end
-@@ -1448,8 +1482,8 @@
+@@ -1450,8 +1484,8 @@
  
          // every cycle of the reads compared, and every trigger that issued
          for (int c = 0; c < 4; c++) begin
@@ -408,7 +408,7 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
              if (inexact[c] != 0)
                  fail($sformatf("channel %0d: the model left %0d cycles among the reads uncompared", c, inexact[c]));
              if (triggers[c] - checked[c] != dut_triggers[c] - seen[c])
-@@ -1457,6 +1491,406 @@
+@@ -1459,6 +1493,406 @@
                                 dut_triggers[c] - seen[c], triggers[c] - checked[c]));
              if (during[c] < reads)
                  fail($sformatf("channel %0d: only %0d triggers while a read was open", c, during[c]));
@@ -816,8 +816,8 @@ diff -ruN a/tb/top_tests.svh b/tb/top_tests.svh
          finish_run();
      endtask
 diff -ruN a/tb/trig_top_tb.sv b/tb/trig_top_tb.sv
---- a/tb/trig_top_tb.sv	2026-12-21 01:08:15.912217752 +0000
-+++ b/tb/trig_top_tb.sv	2026-12-21 01:08:15.913577024 +0000
+--- a/tb/trig_top_tb.sv	2026-12-21 03:47:44.295510212 +0000
++++ b/tb/trig_top_tb.sv	2026-12-21 03:47:44.298832681 +0000
 @@ -16,7 +16,7 @@
      localparam int TAPS = 8;
      localparam int REG_TIMEOUT = 400;
