@@ -9,8 +9,9 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
 
-# an ECO's level is timed, checked and drawn as the level that it changes
-BASE_LEVEL := $(or $(LEVEL_BASE),$(LEVEL))
+# An ECO's level is timed, checked and drawn as the level that it changes. That is read from the
+# level's own settings, never from the environment, which an ECO's make passes on to other levels.
+BASE_LEVEL := $(or $(shell sed -n 's/^export *LEVEL_BASE *= *//p' flow/$(LEVEL)/config.mk),$(LEVEL))
 LEVEL_CONFIGS := flow/$(BASE_LEVEL)/config.mk $(filter-out flow/$(BASE_LEVEL)/config.mk,flow/$(LEVEL)/config.mk)
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)

@@ -78,8 +78,9 @@ check-fanout:
 	$(call run_check,fanout,FANOUT_LIMIT=$(FANOUT_LIMIT) RESET_PORTS='$(RESET_PORTS)')
 
 ifeq ($(BASE_LEVEL),trig_top)
+# the tile's check runs without any setting of this level, an ECO's LEVEL_BASE among them
 check-latency:
-	@env -u ADDITIONAL_LEFS -u ADDITIONAL_LIBS $(CHECK_MAKE) check-latency LEVEL=trig_tile STAGE=$(TILE_STAGE) BUILD_DIR=$(TILE_BUILD_DIR)
+	@env $(addprefix -u ,$(CONFIG_VARIABLES)) $(CHECK_MAKE) check-latency LEVEL=trig_tile STAGE=$(TILE_STAGE) BUILD_DIR=$(TILE_BUILD_DIR)
 	$(call run_check,latency,LATENCY_FROM='$(LATENCY_FROM_trig_top)' LATENCY_TO='$(LATENCY_TO_trig_top)' \
 	    LATENCY_LIMIT=$(LATENCY_LIMIT_trig_top) LATENCY_FEED='$(LATENCY_FEED_trig_top)' LATENCY_FEED_FROM='$(LATENCY_FEED_FROM_trig_top)' \
 	    BLOCK_LATENCY_LIMIT=$(BLOCK_LATENCY_LIMIT) PART_LATENCY_FILE=build/checks/trig_tile/latency_$(TILE_STAGE).txt)
