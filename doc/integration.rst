@@ -11,7 +11,22 @@ interface, and its behaviour in the trigger block specification.
 Figures below name the run that measured them (runs of the run index).
 Release 1.0 is commit fc17173 (run 020). Release 1.1 is commit 474ec4d (run
 022): release 1.0's layout of the top with the ECO of run 021, and the tile of
-release 1.0 unchanged. doc/releases.rst lists the releases.
+release 1.0 unchanged. Release 1.2 is commit 93096bc (run 025),
+with the layouts and views of release 1.1. doc/releases.rst lists the
+releases.
+
+Changes in release 1.2
+----------------------
+
+No view changes in content. Release 1.0's design stays frozen in rtl/ and the
+flow scripts of both levels, and the holdoff is the pair of patches in
+eco/holdoff/, applied to a copy of the sources. The delivered top is built by
+the level ``trig_top_holdoff`` in build/trig_top_holdoff, from release 1.0's
+routed top in build/trig_top, and ``make handoff`` writes its views under the
+same names as before (``trig_top.gds`` and the rest). Its sign-off
+configuration is signoff/trig_top_holdoff.toml. The final DEFs of the tile and of the delivered
+top are those of release 1.1 byte for byte, and the GDS files differ from
+release 1.1's only in their date stamps.
 
 Changes in release 1.1
 ----------------------
@@ -95,7 +110,7 @@ Clocks
 ``clk`` enters at the middle of the east edge and ``reg_clk`` on the lower
 east edge. The two clocks are asynchronous. The insertion from the block's
 ``clk`` pin to every register and SRAM clock pin, tiles included, was measured
-by the flat clock report in run 022, with sign-off's extraction of both levels
+by the flat clock report in run 025 (as in run 022), with sign-off's extraction of both levels
 at each corner.
 
 .. list-table::
@@ -133,8 +148,8 @@ at each corner.
 
 Port budgets count from the clock arrival at a reference register, the one of
 the top's registers nearest their mean at both corners. Each hand-off SDC
-names it and states its arrival in its header, as below for release 1.1 (run
-022). Release 1.0 named ``u_store2.data_near_n[39]$_DFF_P_`` for ``clk``, at
+names it and states its arrival in its header, as below for releases 1.1 and
+1.2 (runs 022 and 025). Release 1.0 named ``u_store2.data_near_n[39]$_DFF_P_`` for ``clk``, at
 308.0 ps at SS and 175.8 ps at FF.
 
 .. list-table::
@@ -293,14 +308,14 @@ rail.
      - 3%
      -
 
-The block draws 151.3 mW at TT on the bench's workload (run 022), each tile
+The block draws 151.3 mW at TT on the bench's workload (run 025), each tile
 counted with its own run's 8.6 mW and each SRAM taken as 5 mW.
 
 Scan
 ----
 
 The block has 96 chains of at most 300 flops, which the scan simulation of
-run 022 shifted through on the routed netlist. The top's ``clk`` chains hold
+run 025 shifted through on the routed netlist. The top's ``clk`` chains hold
 up to 295 flops since release 1.1 put each channel's 33 new flops into one of
 them. Each tile has nine chains on its
 west edge (bits 9t to 9t+8 for tile ``t``). The top has 23 ``clk`` chains (bits
@@ -348,10 +363,10 @@ is taken as 5 mW. These figures rest on that:
 - the SRAM clock pins' insertion, which sets the earliest clock pin at both
   corners;
 - every path to or from an SRAM in the setup slack (+62.7 ps at SS) and hold
-  slack (+7.4 ps at FF) of run 022, and in flat timing (run 022: setup
+  slack (+7.4 ps at FF) of run 025, and in flat timing (run 025: setup
   +21.6 ps at SS with sign-off's extraction, +13.5 ps with the flow's, and hold
   +7.7 ps at FF);
 - the arcs through the SRAMs in both timing models;
-- the power of 151.3 mW and the top's static drop of 1.56% (run 022).
+- the power of 151.3 mW and the top's static drop of 1.56% (run 025).
 
 They must be checked again once the SRAM's own corners and layout are at hand.

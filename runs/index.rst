@@ -242,6 +242,39 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
      - 0
      - 3,702 / 4,009
 
+   * - 023
+     - all three
+     - the ECO in its own form: both layouts rebuilt byte for byte, whole sign-off of trig_tile, trig_top and trig_top_holdoff
+     - f92d9e8
+     - +21.5 / +69.1 / +62.7
+     - 0
+     - +9.0 / +9.0 / +7.4
+     - 0
+     - 0
+     - 3,702 / 3,919 / 4,009
+
+   * - 024
+     - all three
+     - bench: mutant draws at seeds 1 and 2, reads among triggers, HOLDOFF in the random writes
+     - dedff38
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - 025
+     - all three
+     - release 1.2: sign-off with the release bars, hand-off, one make
+     - 93096bc
+     - +21.5 / +69.1 / +62.7
+     - 0
+     - +9.0 / +9.0 / +7.4
+     - 0
+     - 0
+     - 3,702 / 3,919 / 4,009
+
 Records
 -------
 
@@ -265,3 +298,6 @@ Records
 - 020_release.rst
 - 021_holdoff_eco.rst
 - 022_release_1_1.rst
+- 023_eco_form.rst
+- 024_bench_draws_reads.rst
+- 025_release_1_2.rst
