@@ -4,7 +4,7 @@ FOURSTATE_DIR = build/fourstate/$(LEVEL)
 SIM_EXE = /usr/local/bin/poppy
 
 .PHONY: fourstate
-fourstate: $(if $(ECO_SOURCE),$(ECO_SOURCE)/patched)
+fourstate:
 	@mkdir -p $(FOURSTATE_DIR)
 	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	    print("\n".join(["-I " + i for i in d["bench"]["inc"]] + ["tb/models/asap7_icg.v"] + d["files"] + d["bench"]["files"]))' \
