@@ -1,18 +1,14 @@
 LEVEL ?= trig_tile
-LEVELS := trig_tile trig_top trig_top_holdoff
+LEVELS := trig_tile trig_top
 STAGES := synth floorplan gplace place cts groute route final
-# levels whose routed database comes from an ECO (eco.mk)
-ECO_LEVELS := trig_top_holdoff
 
 FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
 
-# An ECO's level is timed, checked and drawn as the level that it changes. That is read from the
-# level's own settings, never from the environment, which an ECO's make passes on to other levels.
-BASE_LEVEL := $(or $(shell sed -n 's/^export *LEVEL_BASE *= *//p' flow/$(LEVEL)/config.mk),$(LEVEL))
-LEVEL_CONFIGS := flow/$(BASE_LEVEL)/config.mk $(filter-out flow/$(BASE_LEVEL)/config.mk,flow/$(LEVEL)/config.mk)
+BASE_LEVEL := $(LEVEL)
+LEVEL_CONFIGS := flow/$(LEVEL)/config.mk
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 
@@ -20,12 +16,11 @@ BUILD_DIR := build/$(LEVEL)
 ORFS_WORK := $(CURDIR)/$(BUILD_DIR)/orfs
 RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
-# sources, from the design description once there is one; files not yet written are left out,
-# but for an ECO's patched copy, which make writes
+# sources, from the design description once there is one; files not yet written are left out
 DESIGN_JSON := designs/$(LEVEL).json
 ifneq ($(wildcard $(DESIGN_JSON)),)
 DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-RTL_FILES := $(if $(ECO_SOURCE),$(DESIGN_FILES),$(wildcard $(DESIGN_FILES)))
+RTL_FILES := $(wildcard $(DESIGN_FILES))
 endif
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -52,7 +47,6 @@ $(1)-$(2):
 endef
 $(foreach target,$(STAGES) views image clean,$(eval $(call level_target,tile,$(target),trig_tile)))
 $(foreach target,$(STAGES) views image clean,$(eval $(call level_target,top,$(target),trig_top)))
-$(foreach target,$(STAGES) views image clean,$(eval $(call level_target,holdoff,$(target),trig_top_holdoff)))
 
 IMAGE_STAGE ?= final
 DOC_IMAGE_RESOLUTION ?= $(if $(filter trig_top,$(BASE_LEVEL)),0.5,0.25)
@@ -99,7 +93,6 @@ $(BUILD_DIR)/synth.odb: $(BUILD_DIR)/synth.key
 	$(call write_def,synth)
 
 # floorplan, pins, scan flops and power grid
-ifeq ($(filter $(LEVEL),$(ECO_LEVELS)),)
 $(BUILD_DIR)/floorplan.key: $(BUILD_DIR)/synth.odb FORCE
 	$(call stage_key,$(BUILD_DIR)/synth.v $(BUILD_DIR)/synth.sdc $(LAYOUT_SCRIPTS) $(MODE_SDC_FILES),$(LAYOUT_SETTINGS))
 
@@ -109,7 +102,6 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.key | $(BUILD_DIR)/synth.odb
 	cp $(RESULTS)/2_floorplan.odb $@
 	cp $(RESULTS)/2_floorplan.sdc $(BUILD_DIR)/floorplan.sdc
 	$(call write_def,floorplan)
-endif
 
 # global placement, scan chains and the checks of the setup
 $(BUILD_DIR)/gplace.key: $(BUILD_DIR)/floorplan.odb FORCE
@@ -157,7 +149,6 @@ $(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.key | $(BUILD_DIR)/cts.odb
 	$(call write_def,groute)
 
 # detailed routing
-ifeq ($(filter $(LEVEL),$(ECO_LEVELS)),)
 $(BUILD_DIR)/route.key: $(BUILD_DIR)/groute.odb FORCE
 	$(call stage_key,$(BUILD_DIR)/groute.odb $(BUILD_DIR)/groute.sdc $(LAYOUT_SCRIPTS) $(MODE_SDC_FILES),$(LAYOUT_SETTINGS))
 
@@ -167,7 +158,6 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.key | $(BUILD_DIR)/groute.odb
 	cp $(RESULTS)/5_2_route.odb $@
 	cp $(BUILD_DIR)/groute.sdc $(BUILD_DIR)/route.sdc
 	$(call write_def,route)
-endif
 
 # the blocks' layouts as the GDS merge reads them, with the kit's cells left to the kit
 MERGE_GDS = $(filter $(CURDIR)/$(BUILD_DIR)/%,$(ADDITIONAL_GDS))
@@ -245,17 +235,15 @@ include tools/scan.mk
 include ci.mk
 include scripts/checks.mk
 
-# Sign-off from RTL: the tile, release 1.0's top and the delivered top of the holdoff ECO, each
-# layout with the sign-off command's run on it, and the own checks on the delivered layouts, as
-# steps that run side by side once the steps that they need have passed. Each step leaves its log
-# and its verdict in build/signoff/logs.
+# Sign-off from RTL: the tile and the top, each layout with the sign-off command's run on it, and
+# the own checks on both layouts, as steps that run side by side once the steps that they need have
+# passed. Each step leaves its log and its verdict in build/signoff/logs.
 SIGNOFF_DIR = build/signoff
 SIGNOFF_LOGS = $(SIGNOFF_DIR)/logs
 SIGNOFF_CORES = 4
 SIGNOFF_JOBS = 3
 SIGNOFF_FLAGS =
-SIGNOFF_STEPS = tile-layout tile-signoff tile-checks top-layout top-signoff holdoff-layout holdoff-signoff \
-                holdoff-checks block-checks
+SIGNOFF_STEPS = tile-layout tile-signoff tile-checks top-layout top-signoff top-checks block-checks
 
 # A level's make, without the settings of the default level. It runs with -j 1, because the
 # steps run side by side and the stock flow's stage targets must never run at once.
@@ -299,25 +287,17 @@ signoff-tile-checks: signoff-tile-layout signoff-tile-signoff
 	$(call signoff_step,tile-checks,tile-layout,$(level_make) -k checks fourstate scan-shift check-clock LEVEL=trig_tile STAGE=final)
 
 signoff-top-layout: signoff-tile-layout
-	$(call signoff_step,top-layout,tile-layout,$(level_make) final LEVEL=trig_top)
+	$(call signoff_step,top-layout,tile-layout,$(level_make) final views LEVEL=trig_top)
 
 # A top's level check reads the tile's own verdict, so the tile's run must have ended.
 signoff-top-signoff: signoff-top-layout signoff-tile-signoff
 	$(call signoff_step,top-signoff,top-layout,signoff run signoff/trig_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/trig_top)
 
-# The delivered top's floorplan is release 1.0's with the ECO's patch, which the utilization
-# check reads.
-signoff-holdoff-layout: signoff-top-layout
-	$(call signoff_step,holdoff-layout,top-layout,$(level_make) final views floorplan eco-frozen-check LEVEL=trig_top_holdoff)
+signoff-top-checks: signoff-top-layout signoff-top-signoff
+	$(call signoff_step,top-checks,top-layout,$(level_make) -k checks fourstate scan-shift check-clock LEVEL=trig_top STAGE=final)
 
-signoff-holdoff-signoff: signoff-holdoff-layout signoff-tile-signoff
-	$(call signoff_step,holdoff-signoff,holdoff-layout,signoff run signoff/trig_top_holdoff.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/trig_top_holdoff)
-
-signoff-holdoff-checks: signoff-holdoff-layout signoff-holdoff-signoff
-	$(call signoff_step,holdoff-checks,holdoff-layout,$(level_make) -k checks fourstate scan-shift check-clock LEVEL=trig_top_holdoff STAGE=final)
-
-signoff-block-checks: signoff-holdoff-layout signoff-holdoff-signoff
-	$(call signoff_step,block-checks,holdoff-layout,$(level_make) check-flat LEVEL=trig_top_holdoff)
+signoff-block-checks: signoff-top-layout signoff-top-signoff
+	$(call signoff_step,block-checks,top-layout,$(level_make) check-flat LEVEL=trig_top)
 
 # release: the sign-off command's release bars on every configuration, then the hand-off views
 release:
@@ -326,4 +306,3 @@ release:
 
 include scripts/flat.mk
 include handoff.mk
-include eco.mk

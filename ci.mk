@@ -1,21 +1,21 @@
 # continuous integration: every step runs, and the summary fails on any miss
 CI_DIR = build/ci
-CI_STEPS = tile-function holdoff-function top-function tile-flow tile-equiv tile-early tile-views holdoff-early top-early \
-           tile-fourstate holdoff-fourstate top-fourstate tile-floorplan
+CI_STEPS = tile-function top-function tile-flow tile-equiv tile-early tile-views top-early tile-fourstate top-fourstate \
+           tile-floorplan
 
 # cores and threads
 # Each step is held to CI_STEP_CORES threads. The other steps get one lane of 4 threads for every 8
-# cores, and the delivered top's function check, the longest step by far, gets the rest. Below 8
+# cores, and the top's function check, the longest step by far, gets the rest. Below 8
 # cores the steps run one at a time.
 CI_CORES ?= $(shell nproc)
 CI_LANES := $(shell echo $$(( $(CI_CORES) >= 8 ? $(CI_CORES) / 8 : 0 )))
 CI_STEP_CORES := $(shell echo $$(( $(CI_CORES) < 4 ? $(CI_CORES) : 4 )))
-CI_HOLDOFF_FUNCTION_CORES := $(shell echo $$(( $(CI_CORES) - 4 * $(CI_LANES) )))
+CI_TOP_FUNCTION_CORES := $(shell echo $$(( $(CI_CORES) - 4 * $(CI_LANES) )))
 CI_JOBS := $(shell echo $$(( 1 + $(CI_LANES) )))
 
 # the order in which the steps start, the tile's flow early since four steps wait for it
-CI_START_ORDER = holdoff-function tile-flow tile-views holdoff-early top-early tile-equiv tile-early tile-floorplan \
-                 top-function tile-function holdoff-fourstate top-fourstate tile-fourstate
+CI_START_ORDER = top-function tile-flow tile-views top-early tile-equiv tile-early tile-floorplan tile-function \
+                 top-fourstate tile-fourstate
 
 # The tile is laid out through global placement. The top is synthesized and checked early against
 # views of that placed tile, which are kept apart from the signed-off views, as is the top's netlist.
@@ -23,7 +23,6 @@ CI_TILE_STAGE = gplace
 CI_TILE_DIR = $(CI_DIR)/trig_tile
 CI_TILE_VIEWS = $(CI_TILE_DIR)/views
 CI_TOP_DIR = $(CI_DIR)/trig_top
-CI_HOLDOFF_DIR = $(CI_DIR)/trig_top_holdoff
 # the routed tile's clock insertion a corner in ps, midway between the min and max tree paths of
 # its signed-off views at a 40 ps clock slew
 CI_TILE_INSERTION = SS:151 TT:113 FF:91
@@ -33,7 +32,7 @@ CI_TILE_INSERTION = SS:151 TT:113 FF:91
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/*.result
-	@echo "$(CI_CORES) cores: $(CI_JOBS) steps at a time, $(CI_STEP_CORES) threads a step, $(CI_HOLDOFF_FUNCTION_CORES) for holdoff-function"
+	@echo "$(CI_CORES) cores: $(CI_JOBS) steps at a time, $(CI_STEP_CORES) threads a step, $(CI_TOP_FUNCTION_CORES) for top-function"
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps || true
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -56,7 +55,7 @@ $(CI_DIR)/%.result:
 	echo "$$(date +%T) $$(cat $@)"
 
 $(patsubst %,$(CI_DIR)/%.result,tile-equiv tile-early tile-views tile-floorplan): $(CI_DIR)/tile-flow.result
-$(patsubst %,$(CI_DIR)/%.result,top-early holdoff-early): $(CI_DIR)/tile-views.result
+$(CI_DIR)/top-early.result: $(CI_DIR)/tile-views.result
 
 # within make ci, a step that waits for another fails when that one did
 ci_needs = $(if $(CI_RUN),@grep -q '^PASS' $(CI_DIR)/$(1).result || { echo "FAIL: $(1) failed and left nothing to check"; exit 1; })
@@ -65,25 +64,14 @@ ci_needs = $(if $(CI_RUN),@grep -q '^PASS' $(CI_DIR)/$(1).result || { echo "FAIL
 ci-tile-function:
 	signoff run signoff/trig_tile.toml --only lock,design,bench,mutants,coverage -j $(CI_STEP_CORES) --out $(CI_DIR)/tile_function
 
-# The delivered top is judged on the patched copy of the sources. Release 1.0's top is frozen: its
-# bench runs at every landing, while its mutants and coverage, which only a change of its RTL or
-# bench could move, are left to make signoff.
-ci-holdoff-function:
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/trig_top_holdoff.toml --only lock,design,bench,mutants,coverage -j $(CI_HOLDOFF_FUNCTION_CORES) \
-	    --out $(CI_DIR)/holdoff_function
-
 ci-top-function:
-	signoff run signoff/trig_top.toml --only lock,design,bench -j $(CI_STEP_CORES) --out $(CI_DIR)/top_function
+	signoff run signoff/trig_top.toml --only lock,design,bench,mutants,coverage -j $(CI_TOP_FUNCTION_CORES) --out $(CI_DIR)/top_function
 
 ci-tile-fourstate:
 	$(MAKE) --no-print-directory fourstate LEVEL=trig_tile
 
 ci-top-fourstate:
 	$(MAKE) --no-print-directory fourstate LEVEL=trig_top
-
-ci-holdoff-fourstate:
-	$(MAKE) --no-print-directory fourstate LEVEL=trig_top_holdoff
 
 # tile layout
 ci-tile-flow:
@@ -119,7 +107,7 @@ $(CI_TILE_VIEWS)/trig_tile_%.lib: build/trig_tile/$(CI_TILE_STAGE).odb flow/ci/p
 	    VIEW_DATABASE=$(CURDIR)/$< VIEW_CLOCK_LATENCY=$(lastword $(subst :, ,$(filter $*:%,$(CI_TILE_INSERTION)))) \
 	    > $(CI_TILE_VIEWS)/$*.log 2>&1 || { tail -20 $(CI_TILE_VIEWS)/$*.log; exit 1; }
 
-# Each top is synthesized against the placed views, then early-checked. The early check finds the
+# The top is synthesized against the placed views, then early-checked. The early check finds the
 # tile's views where signoff/trig_top.common.toml names them. Without a [vars] entry tile_views there
 # to point at the placed views, it would leave the tile's paths unjudged, so the step fails.
 CI_TILE_VIEWS_VAR := $(shell grep -s '^tile_views *=' signoff/trig_top.common.toml)
@@ -135,6 +123,3 @@ endef
 
 ci-top-early:
 	$(call ci_top_early,top,$(CI_TOP_DIR),trig_top)
-
-ci-holdoff-early:
-	$(call ci_top_early,holdoff,$(CI_HOLDOFF_DIR),trig_top_holdoff)

@@ -1,7 +1,6 @@
 HANDOFF_DIR = build/handoff
 HANDOFF_WORK = build/handoff_work
-# the delivered top is release 1.0's with the holdoff ECO
-HANDOFF_TOP = build/trig_top_holdoff
+HANDOFF_TOP = build/trig_top
 HANDOFF_TILE = build/trig_tile
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS FF
@@ -35,7 +34,7 @@ HANDOFF_LEFS = $(HANDOFF_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$
 .PHONY: handoff handoff-views handoff-check
 
 handoff:
-	$(MAKE) --no-print-directory tile-final tile-views holdoff-final
+	$(MAKE) --no-print-directory tile-final tile-views top-final
 	$(MAKE) --no-print-directory handoff-views
 
 # abstract and timing models of the top, one session a corner, with the tile's view and the SRAM's

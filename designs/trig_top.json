@@ -58,7 +58,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 30,
+    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1 +reg_period_ns=2.5",
@@ -67,6 +67,10 @@
       "+test=resets",
       "+test=hits +reg_period_ns=2.5",
       "+test=refine +reg_period_ns=2.5",
+      "+test=holdoff +reg_period_ns=2.5",
+      "+test=holdoff_long +reg_period_ns=2.5",
+      "+test=holdoff_resets",
+      "+test=holdoff_window +seed=3 +second_seed=4 +second_reg_period_ns=2.5",
       "+test=reads +reg_period_ns=2.5"
     ]
   },

@@ -15,6 +15,14 @@ release 1.0 unchanged. Release 1.2 is commit 93096bc (run 025),
 with the layouts and views of release 1.1. doc/releases.rst lists the
 releases.
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 is in work. Its function, latency, outline, pins and pin orders
+are release 1.2's. Both levels are laid out anew from the sources in rtl/,
+which now hold the holdoff, so every view changes in content while keeping
+its names.
+
 Changes in release 1.2
 ----------------------
 

@@ -36,9 +36,32 @@ which commit a release is.
        draws left alive and compares the triggers around register reads (runs
        023 and 024).
 
-From release 1.2 on, rtl/ and the flow scripts of both levels are release
-1.0's, ``make top-final`` builds its routed top from them, and the ECO checks
-that top's final DEF against the released one before it starts. tb/ is
-release 1.0's bench with the later tests of release 1.0's logic, which release
-1.0's sign-off configuration reads. Release 1.1 had rebuilt release 1.0 from
-an archive of commit fc17173 instead.
+Rebuilding a release
+--------------------
+
+A release is rebuilt and signed off from a clone of its commit, with build/
+made a link to an empty folder with room and an empty home:
+
+.. code-block:: sh
+
+   git clone REPOSITORY trigger && cd trigger
+   git checkout COMMIT
+   mkdir -p /var/cache/trigger/build && ln -s /var/cache/trigger/build build
+   HOME=$(mktemp -d) make release
+
+with ``COMMIT`` fc17173 for release 1.0, 474ec4d for release 1.1 and 93096bc
+for release 1.2. Release 1.1's ``make release`` also needs ``git archive`` of
+fc17173, which its ECO rebuilt release 1.0 from, so its clone must hold that
+commit. Release 1.2 builds release 1.0's top from its own tree and checks its
+final DEF against the released one before the ECO starts.
+
+The sign-off command's lock check compares a checkout with the limits and the
+bench that are locked when it runs. From release 2.0 on, the bench of release
+1.2 is locked, so the lock check of releases 1.0 to 1.2, whose tb/ is release
+1.0's bench, fails against it, while every other check judges the release as
+it was signed off.
+
+From release 2.0 on, rtl/ and tb/ hold release 1.2's function with the
+holdoff built in, exactly as the patches of release 1.2 gave it, and both
+levels are laid out anew from them. The ECO level of releases 1.1 and 1.2 is
+no longer in the tree.

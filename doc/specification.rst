@@ -691,21 +691,19 @@ same interface.
 ECO of release 1.1
 ------------------
 
-Release 1.0 is frozen. rtl/ and the flow scripts of both levels are release
-1.0's, and the stages of the Makefile build release 1.0's routed top in
-build/trig_top from them. The holdoff is a change of the top alone, kept as
-patches of the RTL and of the bench in eco/holdoff/, which make applies to a
-copy of rtl/ and tb/ in build/trig_top_holdoff/source. Synthesis of the change,
-its equivalence proof and its bench read that copy. The ECO steps take release
-1.0's routed database through patch, placement, clock leaves, scan, repair,
-routing and a fix on the routed wires to the delivered top in
-build/trig_top_holdoff, which is filled, extracted and written as GDS like any
-routed database.
+Releases 1.1 and 1.2 built the delivered top by an ECO on release 1.0's routed
+top. From release 2.0 on, the holdoff is part of rtl/ and tb/, both levels are
+laid out anew, and the ECO level described here is no longer in the tree. It
+stays buildable from the commits of releases 1.1 and 1.2.
 
-Three sign-off configurations judge the block: ``trig_tile``, ``trig_top``
-(release 1.0's top as released) and ``trig_top_holdoff`` (the delivered top).
-The last has the same limits as the top, a frozen table against release 1.0's
-routed top and the ECO's own goals below. The hand-off is the delivered top.
+In release 1.2, release 1.0's RTL and flow scripts stood frozen in the tree,
+and the holdoff was a pair of patches of the RTL and of the bench, which make
+applied to a copy of rtl/ and tb/. The ECO steps took release 1.0's routed
+database through patch, placement, clock leaves, scan, repair, routing and a
+fix on the routed wires to the delivered top, which was filled, extracted and
+written as GDS like any routed database. Its sign-off configuration had the
+limits of the top, a frozen table against release 1.0's routed top and the
+ECO's own goals below.
 
 .. list-table::
    :header-rows: 1

@@ -15,6 +15,7 @@ module hit_refine (
     input  wire [4:0]   offset,
     input  wire [127:0] refine,
     input  wire [10:0]  time_clear,
+    input  wire [15:0]  holdoff,
 
     output wire         trig_valid,
     output wire [47:0]  trig_time
@@ -235,11 +236,18 @@ module hit_refine (
         end
     endgenerate
 
+    // trigger holdoff
+    // the zero flag has a flop of its own, so that the issue gate waits on no 16-bit compare
+    reg [15:0] holdoff_count;
+    reg        holdoff_zero;
+
+    wire holdoff_run = out_rst_n & arm;
+
     // timestamp
     // arm gates the output too, for disarming to act in the next cycle
     // the output registers take the reset straight from the synchronizer, one cycle ahead
     // of the row registers, to hold trig_valid low from the second cycle of reset
-    wire        issue = out_rst_n & arm & place_valid;
+    wire        issue = holdoff_run & place_valid & holdoff_zero;
     wire [42:0] time_high = place_position[5] ? cycle_before : cycle_count;
 
     // held inverted, for the flops to drive the ports without an inverter
@@ -249,6 +257,20 @@ module hit_refine (
     always @(posedge clk) begin
         trig_valid_n <= ~issue;
         trig_time_n <= issue ? ~{time_high, place_position[4:0]} : {48{1'b1}};
+    end
+
+    // the count loads H in the issuing cycle and blocks the H cycles after it
+    always @(posedge clk) begin
+        if (!holdoff_run) begin
+            holdoff_count <= 16'd0;
+            holdoff_zero <= 1'b1;
+        end else if (issue) begin
+            holdoff_count <= holdoff;
+            holdoff_zero <= (holdoff == 16'd0);
+        end else begin
+            holdoff_count <= holdoff_count - {15'd0, ~holdoff_zero};
+            holdoff_zero <= holdoff_zero | (holdoff_count == 16'd1);
+        end
     end
 
     assign trig_valid = ~trig_valid_n;

@@ -21,10 +21,11 @@ module top_config (
     output wire [15:0]  select,
     output wire [31:0]  delay,
     output wire [19:0]  offset,
-    output wire [511:0] refine
+    output wire [511:0] refine,
+    output wire [63:0]  holdoff
 );
 
-    localparam BLOCK_ID = 32'h5452_4701;
+    localparam BLOCK_ID = 32'h5452_4702;
 
     // address decode
     wire       is_tile = ~access_addr[15] & (access_addr[11:8] == 4'd0);
@@ -146,6 +147,7 @@ module top_config (
             wire clk_delay;
             wire clk_offset;
             wire clk_refine;
+            wire clk_holdoff;
 
             // SELECT is held twice and REFINE eight times, each copy serving part of the
             // channel's logic, to keep every register under 16 loads
@@ -154,6 +156,7 @@ module top_config (
             reg [7:0]   delay_q;
             reg [4:0]   offset_q;
             reg [127:0] refine_q;
+            reg [15:0]  holdoff_q;
 
             clock_gate u_gate_arm (
                 .clk         (clk),
@@ -190,6 +193,13 @@ module top_config (
                 .gated_clk   (clk_refine)
             );
 
+            clock_gate u_gate_holdoff (
+                .clk         (clk),
+                .enable      ((write & (index == 4'd5)) | ~row_rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (clk_holdoff)
+            );
+
             always @(posedge clk_arm) begin
                 arm_q <= row_rst_n & wdata[0];
             end
@@ -210,11 +220,16 @@ module top_config (
                 refine_q <= row_rst_n ? {8{wdata[15:0]}} : 128'd0;
             end
 
+            always @(posedge clk_holdoff) begin
+                holdoff_q <= row_rst_n ? wdata : 16'd0;
+            end
+
             assign arm[c] = arm_q;
             assign select[4*c +: 4] = select_q;
             assign delay[8*c +: 8] = delay_q;
             assign offset[5*c +: 5] = offset_q;
             assign refine[128*c +: 128] = refine_q;
+            assign holdoff[16*c +: 16] = holdoff_q;
 
             // read back
             reg [15:0] read_mux;
@@ -226,6 +241,7 @@ module top_config (
                     4'd2:    read_mux = {8'd0, delay_q};
                     4'd3:    read_mux = {11'd0, offset_q};
                     4'd4:    read_mux = refine_q[15:0];
+                    4'd5:    read_mux = holdoff_q;
                     default: read_mux = 16'd0;
                 endcase
             end

@@ -92,6 +92,7 @@ module trig_top #(
     wire [31:0]  delay;
     wire [19:0]  offset;
     wire [511:0] refine;
+    wire [63:0]  holdoff;
 
     reg_port u_reg_port (
         .reg_clk      (reg_clk),
@@ -132,7 +133,8 @@ module trig_top #(
         .select       (select),
         .delay        (delay),
         .offset       (offset),
-        .refine       (refine)
+        .refine       (refine),
+        .holdoff      (holdoff)
     );
 
     // tiles, tile 0 at the south
@@ -328,6 +330,7 @@ module trig_top #(
         .offset      (offset[4:0]),
         .refine      (refine[127:0]),
         .time_clear  (clear_count[10:0]),
+        .holdoff     (holdoff[15:0]),
         .trig_valid  (trig_valid[0]),
         .trig_time   (trig_time[47:0])
     );
@@ -369,6 +372,7 @@ module trig_top #(
         .offset      (offset[9:5]),
         .refine      (refine[255:128]),
         .time_clear  (clear_count[21:11]),
+        .holdoff     (holdoff[31:16]),
         .trig_valid  (trig_valid[1]),
         .trig_time   (trig_time[95:48])
     );
@@ -410,6 +414,7 @@ module trig_top #(
         .offset      (offset[14:10]),
         .refine      (refine[383:256]),
         .time_clear  (clear_count[32:22]),
+        .holdoff     (holdoff[47:32]),
         .trig_valid  (trig_valid[2]),
         .trig_time   (trig_time[143:96])
     );
@@ -451,6 +456,7 @@ module trig_top #(
         .offset      (offset[19:15]),
         .refine      (refine[511:384]),
         .time_clear  (clear_count[43:33]),
+        .holdoff     (holdoff[63:48]),
         .trig_valid  (trig_valid[3]),
         .trig_time   (trig_time[191:144])
     );

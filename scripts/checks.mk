@@ -78,7 +78,7 @@ check-fanout:
 	$(call run_check,fanout,FANOUT_LIMIT=$(FANOUT_LIMIT) RESET_PORTS='$(RESET_PORTS)')
 
 ifeq ($(BASE_LEVEL),trig_top)
-# the tile's check runs without any setting of this level, an ECO's LEVEL_BASE among them
+# the tile's check runs without any setting of this level
 check-latency:
 	@env $(addprefix -u ,$(CONFIG_VARIABLES)) $(CHECK_MAKE) check-latency LEVEL=trig_tile STAGE=$(TILE_STAGE) BUILD_DIR=$(TILE_BUILD_DIR)
 	$(call run_check,latency,LATENCY_FROM='$(LATENCY_FROM_trig_top)' LATENCY_TO='$(LATENCY_TO_trig_top)' \

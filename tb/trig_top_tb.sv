@@ -16,7 +16,7 @@ module trig_top_tb;
     localparam int TAPS = 8;
     localparam int REG_TIMEOUT = 400;
     localparam logic [15:0] ID_ADDRESS = 16'h9000;
-    localparam logic [31:0] ID_VALUE = 32'h5452_4701;
+    localparam logic [31:0] ID_VALUE = 32'h5452_4702;
 
     // clocks
     real period_ns = 0.8889;
@@ -96,6 +96,7 @@ module trig_top_tb;
     wire  [191:0]  model_time;
     wire  [3:0]    model_exact;
     wire  [3:0]    model_known;
+    wire  [3:0]    model_held;
 
     top_model model (
         .clk(clk),
@@ -115,7 +116,8 @@ module trig_top_tb;
         .trig_valid(model_valid),
         .trig_time(model_time),
         .trig_exact(model_exact),
-        .time_known(model_known)
+        .time_known(model_known),
+        .trig_held(model_held)
     );
 
     // random numbers, the same in every simulator; class methods stay out of line, where a task
@@ -371,6 +373,9 @@ module trig_top_tb;
     longint compared [4];
     longint triggers [4];
     longint dut_triggers [4];
+    longint held [4];
+    longint inexact_cycle [4];
+    bit     fired [longint];
     bit     delta_known = 1'b0;
     longint delta = 0;
     longint first_trigger_cycle = -1;
@@ -380,6 +385,8 @@ module trig_top_tb;
             compared[c] = 0;
             triggers[c] = 0;
             dut_triggers[c] = 0;
+            held[c] = 0;
+            inexact_cycle[c] = 0;
         end
     end
 
@@ -395,8 +402,11 @@ module trig_top_tb;
             for (int c = 0; c < 4; c++) begin
                 dut_time = trig_time[48*c +: 48];
                 expected_time = model_time[48*c +: 48];
+                if (!model_exact[c])
+                    inexact_cycle[c] = bench_cycle;
                 if (trig_valid[c] === 1'b1) begin
                     dut_triggers[c]++;
+                    fired[4*bench_cycle + c] = 1'b1;
                     if (c == 0 && first_trigger_cycle < 0 && mark_cycle >= 0 && bench_cycle > mark_cycle)
                         first_trigger_cycle = bench_cycle;
                 end
@@ -407,6 +417,8 @@ module trig_top_tb;
                     if (trig_valid[c] !== model_valid[c])
                         fail($sformatf("channel %0d: trig_valid %b, model %b (time 0x%012h)",
                                        c, trig_valid[c], model_valid[c], expected_time));
+                    if (model_held[c])
+                        held[c]++;
                     if (model_valid[c]) begin
                         triggers[c]++;
                         if (model_known[c]) begin
@@ -682,15 +694,15 @@ module trig_top_tb;
     // what the bench last wrote, so that a new setting writes only what changed
     logic [31:0] tile_setting [8][128];
     logic [31:0] tile_written [8][128];
-    logic [31:0] channel_setting [4][5];
-    logic [31:0] channel_written [4][5];
+    logic [31:0] channel_setting [4][6];
+    logic [31:0] channel_written [4][6];
 
     initial begin
         for (int t = 0; t < 8; t++)
             for (int a = 0; a < 128; a++)
                 tile_setting[t][a] = 32'd0;
         for (int c = 0; c < 4; c++)
-            for (int r = 0; r < 5; r++)
+            for (int r = 0; r < 6; r++)
                 channel_setting[c][r] = 32'd0;
         forget_configuration();
     end
@@ -701,7 +713,7 @@ module trig_top_tb;
             for (int a = 0; a < 128; a++)
                 tile_written[t][a] = 32'd0;
         for (int c = 0; c < 4; c++)
-            for (int r = 0; r < 5; r++)
+            for (int r = 0; r < 6; r++)
                 channel_written[c][r] = 32'd0;
     endfunction
 
@@ -724,7 +736,7 @@ module trig_top_tb;
     endtask
 
     task automatic program_channel(input int c);
-        for (int r = 1; r < 5; r++)
+        for (int r = 1; r < 6; r++)
             if (channel_setting[c][r] !== channel_written[c][r])
                 write_channel(c, r, channel_setting[c][r]);
     endtask
@@ -970,8 +982,8 @@ module trig_top_tb;
         drain();
         wait_cycles(40);
         for (int c = 0; c < 4; c++)
-            $display("channel %0d: %0d cycles compared, %0d triggers checked, %0d triggers seen",
-                     c, compared[c], triggers[c], dut_triggers[c]);
+            $display("channel %0d: %0d cycles compared, %0d triggers checked, %0d triggers seen, %0d held off",
+                     c, compared[c], triggers[c], dut_triggers[c], held[c]);
         $display("%0d register accesses, %0d cycles", accesses, bench_cycle);
         $display("BENCH PASS");
         $finish;
@@ -1013,14 +1025,18 @@ module trig_top_tb;
         source.state = source.state ^ (seed_value * 64'h9e37_79b9_7f4a_7c15);
         $display("test %s, seed %0d, clk %0.4f ns, reg_clk %0.1f ns", test_name, seed_value, period_ns, reg_period_ns);
         case (test_name)
-            "workload":  test_workload();
-            "random":    test_random();
-            "registers": test_registers();
-            "resets":    test_resets();
-            "hits":      test_hits();
-            "refine":    test_refine();
-            "reads":     test_reads();
-            default:     fail($sformatf("unknown test %s", test_name));
+            "workload":       test_workload();
+            "random":         test_random();
+            "registers":      test_registers();
+            "resets":         test_resets();
+            "hits":           test_hits();
+            "refine":         test_refine();
+            "reads":          test_reads();
+            "holdoff":        test_holdoff();
+            "holdoff_long":   test_holdoff_long();
+            "holdoff_resets": test_holdoff_resets();
+            "holdoff_window": test_holdoff_window();
+            default:          fail($sformatf("unknown test %s", test_name));
         endcase
     end
 

@@ -20,11 +20,12 @@ module top_model (
     output logic [3:0]    trig_valid,
     output logic [191:0]  trig_time,
     output logic [3:0]    trig_exact,
-    output logic [3:0]    time_known
+    output logic [3:0]    time_known,
+    output logic [3:0]    trig_held
 );
 
     localparam int TAPS = 8;
-    localparam logic [31:0] ID = 32'h5452_4701;
+    localparam logic [31:0] ID = 32'h5452_4702;
     localparam int TOP_STAGES = 7;
 
     // core cycles after a core reset before a request is served
@@ -94,13 +95,14 @@ module top_model (
             4'd2:    return 32'hff;
             4'd3:    return 32'h1f;
             4'd4:    return 32'hffff;
+            4'd5:    return 32'hffff;
             default: return 32'h0;
         endcase
     endfunction
 
     // configuration
     logic [31:0] tile_shadow [8][256];
-    logic [31:0] channel_reg [4][5];
+    logic [31:0] channel_reg [4][6];
 
     // numbering, reconstruction words and qualifier counters
     longint      cycle = 0;
@@ -116,6 +118,7 @@ module top_model (
     logic        pipe_valid [TOP_STAGES][4];
     logic [47:0] pipe_time [TOP_STAGES][4];
     logic        pipe_known [TOP_STAGES][4];
+    logic        pipe_maybe [TOP_STAGES][4];
 
     // register accesses
     logic        toggle_seen = 1'b0;
@@ -138,6 +141,16 @@ module top_model (
     int          gap_tail [8];
     int          low_run [8];
     int          quiet [4];
+    logic [7:0]  tile_open = 8'd0;
+    int          tile_settle [8];
+
+    // holdoff: cycles surely blocked, the first cycle from which no holdoff of an undefined
+    // trigger can still run, and the larger H of a window
+    int          hold_sure [4];
+    longint      hold_end [4];
+    int          hold_span [4];
+    logic [3:0]  hold_open = 4'd0;
+    int          hold_last [4];
 
     initial begin
         access_done = 1'b0;
@@ -146,15 +159,21 @@ module top_model (
         trig_time = 192'd0;
         trig_exact = 4'hf;
         time_known = 4'd0;
+        trig_held = 4'd0;
         for (int t = 0; t < 8; t++) begin
             gap_tail[t] = 0;
+            tile_settle[t] = 0;
             low_run[t] = 0;
             for (int a = 0; a < 256; a++)
                 tile_shadow[t][a] = 32'd0;
         end
         for (int c = 0; c < 4; c++) begin
             quiet[c] = 0;
-            for (int r = 0; r < 5; r++)
+            hold_sure[c] = 0;
+            hold_end[c] = 0;
+            hold_span[c] = 0;
+            hold_last[c] = 0;
+            for (int r = 0; r < 6; r++)
                 channel_reg[c][r] = 32'd0;
             for (int d = 0; d < 2; d++)
                 qualify[c][d] = 4'd0;
@@ -164,6 +183,7 @@ module top_model (
                 pipe_valid[s][c] = 1'b0;
                 pipe_time[s][c] = 48'd0;
                 pipe_known[s][c] = 1'b0;
+                pipe_maybe[s][c] = 1'b0;
             end
         end
         for (int i = 0; i < 16; i++) begin
@@ -238,6 +258,8 @@ module top_model (
         int tile, channel, register;
         logic [31:0] value;
         bit en_before, en_after, arm_before, arm_after;
+        bit base, candidate, possible, issue, exact;
+        int holdoff;
 
         cycle = cycle + 1;
         tile_rst_n <= core_ready;
@@ -253,10 +275,14 @@ module top_model (
             open_disturb = 4'd0;
             dirty = dirty & ~clean_on_close;
             clean_on_close = 8'd0;
-            for (int t = 0; t < 8; t++)
+            for (int t = 0; t < 8; t++) begin
                 if (gap_open[t])
                     gap_tail[t] = 5;
+                if (tile_open[t])
+                    tile_settle[t] = 16;
+            end
             gap_open = 8'd0;
+            tile_open = 8'd0;
         end
         if (access_toggle != toggle_seen) begin
             toggle_seen = access_toggle;
@@ -282,14 +308,21 @@ module top_model (
             dirty = 8'd0;
             clean_on_close = 8'd0;
             gap_open = 8'd0;
+            tile_open = 8'd0;
+            hold_open = 4'd0;
             for (int t = 0; t < 8; t++) begin
                 gap_tail[t] = 0;
+                tile_settle[t] = 0;
                 for (int a = 0; a < 256; a++)
                     tile_shadow[t][a] = 32'd0;
             end
             for (int c = 0; c < 4; c++) begin
                 quiet[c] = 0;
-                for (int r = 0; r < 5; r++)
+                hold_sure[c] = 0;
+                hold_end[c] = 0;
+                hold_span[c] = 0;
+                hold_last[c] = 0;
+                for (int r = 0; r < 6; r++)
                     channel_reg[c][r] = 32'd0;
                 for (int d = 0; d < 2; d++)
                     qualify[c][d] = 4'd0;
@@ -299,12 +332,14 @@ module top_model (
                     pipe_valid[s][c] = 1'b0;
                     pipe_time[s][c] = 48'd0;
                     pipe_known[s][c] = 1'b0;
+                    pipe_maybe[s][c] = 1'b0;
                 end
             end
             trig_valid <= 4'd0;
             trig_time <= 192'd0;
             trig_exact <= 4'hf;
             time_known <= 4'd0;
+            trig_held <= 4'd0;
         end else begin
             // tile response
             if (busy && cfg_rvalid[busy_tile]) begin
@@ -329,8 +364,10 @@ module top_model (
                     en_after = (req_write && req_addr[7:0] == 8'h00) ? req_wdata[0] : en_before;
 
                     // a read changes nothing, so only writes open a window
-                    if (req_write && (en_before || en_after))
+                    if (req_write && (en_before || en_after)) begin
                         open_disturb[tile/2] = 1'b1;
+                        tile_open[tile] = 1'b1;
+                    end
                     if (req_write && en_before && en_after && tile_mask(req_addr[7:0]) != 32'd0)
                         dirty[tile] = 1'b1;
                     if (req_write && en_before && !en_after)
@@ -351,7 +388,7 @@ module top_model (
                     busy = 1'b1;
                     busy_tile = tile;
                 end else begin
-                    if (target == 4'd8 && req_addr[11:6] == 6'd0 && req_addr[3:0] <= 4'd4) begin
+                    if (target == 4'd8 && req_addr[11:6] == 6'd0 && req_addr[3:0] <= 4'd5) begin
                         channel = int'(req_addr[5:4]);
                         register = int'(req_addr[3:0]);
                         arm_before = channel_reg[channel][0][0];
@@ -389,6 +426,7 @@ module top_model (
                     pipe_valid[s][c] = pipe_valid[s-1][c];
                     pipe_time[s][c] = pipe_time[s-1][c];
                     pipe_known[s][c] = pipe_known[s-1][c];
+                    pipe_maybe[s][c] = pipe_maybe[s-1][c];
                 end
             end
 
@@ -415,6 +453,7 @@ module top_model (
                 end
                 pipe_valid[0][c] = pass[0] || pass[1];
                 pipe_known[0][c] = known_ring[slot];
+                pipe_maybe[0][c] = lo_valid != 8'd0 || dirty[2*c] || tile_open[2*c] || tile_settle[2*c] > 0;
                 if (pass[0] && (!pass[1] || index[0] <= index[1]))
                     pipe_time[0][c] = refine(c, int'(index[0]), 1'b0, number_ring[slot], cycle);
                 else if (pass[1])
@@ -423,11 +462,8 @@ module top_model (
                     pipe_time[0][c] = 48'd0;
             end
 
-            for (int c = 0; c < 4; c++) begin
-                trig_valid[c] <= pipe_valid[TOP_STAGES-1][c];
-                trig_time[48*c +: 48] <= pipe_time[TOP_STAGES-1][c];
+            for (int c = 0; c < 4; c++)
                 time_known[c] <= pipe_known[TOP_STAGES-1][c];
-            end
 
             // enabling gaps: band_valid stays low until four cycles after the acknowledge
             for (int t = 0; t < 8; t++) begin
@@ -435,6 +471,8 @@ module top_model (
                     dirty[t] = 1'b1;
                 if (gap_tail[t] > 0)
                     gap_tail[t]--;
+                if (tile_settle[t] > 0)
+                    tile_settle[t]--;
             end
 
             // outputs are exact once nothing has disturbed the channel for the pipeline,
@@ -442,7 +480,46 @@ module top_model (
             for (int c = 0; c < 4; c++) begin
                 disturbed[c] = open_disturb[c] || dirty[2*c] || dirty[2*c+1];
                 quiet[c] = disturbed[c] ? 0 : (quiet[c] < 1000 ? quiet[c] + 1 : quiet[c]);
-                trig_exact[c] <= !disturbed[c] && (channel_reg[c][0][0] ? quiet[c] >= ARM_BOUND : quiet[c] >= 1);
+                base = !disturbed[c] && (channel_reg[c][0][0] ? quiet[c] >= ARM_BOUND : quiet[c] >= 1);
+
+                // holdoff at the issue stage
+                candidate = pipe_valid[TOP_STAGES-1][c];
+                possible = base ? candidate : pipe_maybe[TOP_STAGES-1][c];
+                holdoff = int'(channel_reg[c][5][15:0]);
+                if (!base && !hold_open[c]) begin
+                    hold_open[c] = 1'b1;
+                    hold_span[c] = hold_last[c];
+                end
+                if (hold_open[c] && holdoff > hold_span[c])
+                    hold_span[c] = holdoff;
+                hold_last[c] = holdoff;
+                issue = candidate;
+                exact = base;
+                if (base && !channel_reg[c][0][0]) begin
+                    hold_sure[c] = 0;
+                    hold_end[c] = cycle;
+                    hold_open[c] = 1'b0;
+                end else if (hold_sure[c] > 0) begin
+                    // a holdoff that began before a window runs on, and a disarm only stops
+                    // triggers too, so no trigger issues either way
+                    hold_sure[c]--;
+                    issue = 1'b0;
+                    exact = 1'b1;
+                end else if (!base || cycle < hold_end[c]) begin
+                    // a trigger that may have issued here may have started a holdoff
+                    if (possible && cycle + hold_span[c] + 1 > hold_end[c])
+                        hold_end[c] = cycle + hold_span[c] + 1;
+                    exact = 1'b0;
+                end else begin
+                    hold_open[c] = 1'b0;
+                    if (candidate)
+                        hold_sure[c] = holdoff;
+                end
+
+                trig_valid[c] <= issue;
+                trig_time[48*c +: 48] <= issue ? pipe_time[TOP_STAGES-1][c] : 48'd0;
+                trig_exact[c] <= exact;
+                trig_held[c] <= base && candidate && !issue;
             end
         end
     end
