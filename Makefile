@@ -305,4 +305,6 @@ release:
 	$(MAKE) --no-print-directory handoff handoff-check
 
 include scripts/flat.mk
+include scripts/power.mk
+include scripts/pins.mk
 include handoff.mk

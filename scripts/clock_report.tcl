@@ -101,15 +101,112 @@ if {[llength $part_names]} {
     }
 }
 
+# Port registers are the endpoints of paths from an input port and the startpoints of paths to an
+# output port, so no instance names are assumed.
+proc port_registers {side ports clocked} {
+    if {$side eq "from"} {
+        set ends [find_timing_paths -from $ports -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+        set pins [lmap path_end $ends { get_full_name [get_property $path_end endpoint] }]
+    } else {
+        set ends [find_timing_paths -to $ports -path_delay max -group_path_count 1000000 -endpoint_path_count 100 \
+                      -unique_paths_to_endpoint]
+        set pins [lmap path_end $ends { get_full_name [get_property $path_end startpoint] }]
+    }
+    set registers {}
+    foreach pin $pins {
+        set instance [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        if {[dict exists $clocked $instance]} {
+            dict set registers $instance [dict get $clocked $instance]
+        }
+    }
+    return $registers
+}
+
+set problems {}
+if {[llength $part_names]} {
+    set reference_file [require_env PORT_ARRIVAL_REFERENCE]
+    set allowance [require_env PORT_ARRIVAL_ALLOWANCE]
+    set port_groups {
+        band       from {band_valid[*] band_data[*]}
+        recon      from {recon_valid[*] recon_data[*]}
+        trigger    to   {trig_valid[*] trig_time[*]}
+        time_clear from {time_clear}
+    }
+
+    # reference lines: corner, group, registers, min, mean and max
+    set reference {}
+    if {[file readable $reference_file]} {
+        set handle [open $reference_file]
+        foreach line [split [read $handle] \n] {
+            if {[regexp {^\s*(#|$)} $line]} continue
+            lassign $line corner group count low mean high
+            if {[llength $line] != 6 || ![string is double -strict $low] || ![string is double -strict $high]} {
+                lappend problems "unreadable line in $reference_file: $line"
+                continue
+            }
+            dict set reference $corner $group [list $low $high]
+        }
+        close $handle
+    } else {
+        lappend problems "no reference file $reference_file"
+    }
+
+    set clocked {}
+    dict for {pin time} $sinks {
+        dict set clocked [string range $pin 0 [expr {[string last / $pin] - 1}]] $time
+    }
+
+    report "  port registers against $reference_file, allowance $allowance ps at $::env(CORNER)"
+    report [format "  %-28s %6s %8s %8s %8s %8s %8s %8s %8s  %s" group registers min mean max "ref min" "ref max" "min diff" "max diff" result]
+    foreach {group side patterns} $port_groups {
+        set ports [get_ports -quiet $patterns]
+        if {![llength $ports]} {
+            lappend problems "no port $patterns"
+            report [format "  %-28s %6s" $group -]
+            continue
+        }
+        set registers [port_registers $side $ports $clocked]
+        if {![dict size $registers]} {
+            lappend problems "no register $side the $group ports"
+            report [format "  %-28s %6d" $group 0]
+            continue
+        }
+        lassign [summary [dict values $registers]] low mean high
+        set scopes [lsort -unique [lmap name [dict keys $registers] { lindex [split $name /.] 0 }]]
+        if {![dict exists $reference $::env(CORNER) $group]} {
+            lappend problems "no reference line for $group at $::env(CORNER)"
+            report [format "  %-28s %6d %8.1f %8.1f %8.1f %8s %8s %8s %8s  %s" $group [dict size $registers] \
+                        $low $mean $high - - - - "not compared"]
+        } else {
+            lassign [dict get $reference $::env(CORNER) $group] reference_low reference_high
+            set low_difference [expr {$low - $reference_low}]
+            set high_difference [expr {$high - $reference_high}]
+            set result "[judge "shift of $group min arrival" [expr {abs($low_difference)}] $allowance]"
+            append result " [judge "shift of $group max arrival" [expr {abs($high_difference)}] $allowance]"
+            report [format "  %-28s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %+8.1f %+8.1f  %s" $group [dict size $registers] \
+                        $low $mean $high $reference_low $reference_high $low_difference $high_difference $result]
+        }
+        report "    in [join $scopes]"
+    }
+}
+
 # extremes
 set ranked [lsort -real -stride 2 -index 1 $sinks]
 report "  earliest [lindex $ranked 0] [format %.1f [lindex $ranked 1]] ps, latest [lindex $ranked end-1] [format %.1f [lindex $ranked end]] ps"
 
-foreach fault $faults {
+foreach fault [concat $faults $problems] {
     report "  $fault"
 }
-if {[llength $faults]} {
-    report "FAIL clock_report $design: [llength $faults] [expr {[llength $faults] == 1 ? "limit" : "limits"}] missed"
+if {[llength $faults] || [llength $problems]} {
+    set verdict {}
+    if {[llength $faults]} {
+        lappend verdict "[llength $faults] [expr {[llength $faults] == 1 ? "limit" : "limits"}] missed"
+    }
+    if {[llength $problems]} {
+        lappend verdict "port registers not compared ([llength $problems])"
+    }
+    report "FAIL clock_report $design: [join $verdict {, }]"
     exit 1
 }
-report "PASS clock_report $design: insertion and skew within their limits (max arrival against insertion, max - min against skew)"
+set port_note [expr {[llength $part_names] ? ", port registers within $allowance ps of the reference" : ""}]
+report "PASS clock_report $design: insertion and skew within their limits (max arrival against insertion, max - min against skew)$port_note"

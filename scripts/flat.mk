@@ -16,6 +16,11 @@ SKEW_LIMIT_trig_tile = 80
 PART_INSERTION_LIMIT = $(INSERTION_LIMIT_trig_tile)
 PART_SKEW_LIMIT = $(SKEW_LIMIT_trig_tile)
 
+# clock arrival at the top's port registers, against release 1.2
+PORT_ARRIVAL_REFERENCE_trig_top = scripts/port_arrival_release_1_2.txt
+PORT_ARRIVAL_ALLOWANCE_SS = 10
+PORT_ARRIVAL_ALLOWANCE_FF = 5
+
 # A level's routed netlist and parasitics: sign-off's export and extraction, unless the routed
 # database is newer than they are.
 level_file = $(shell if [ -f build/signoff/$(1)/$(2) ] && ! [ build/$(1)/final.odb -nt build/signoff/$(1)/$(2) ]; \
@@ -74,6 +79,7 @@ check-clock: $(call flat_sequential,SS) $(call flat_sequential,FF)
 	@status=0; \
 	$(foreach corner,$(FLAT_CORNERS),( $(call flat_session,func,$(corner),clock_report,CLOCK_NAME=$(FLAT_CLOCK) \
 	    INSERTION_LIMIT=$(INSERTION_LIMIT_$(BASE_LEVEL)) SKEW_LIMIT=$(SKEW_LIMIT_$(BASE_LEVEL)) PART_CLOCK_PIN=$(FLAT_PART_CLOCK) \
-	    PART_INSERTION_LIMIT=$(PART_INSERTION_LIMIT) PART_SKEW_LIMIT=$(PART_SKEW_LIMIT)) ) & ) wait; \
+	    PART_INSERTION_LIMIT=$(PART_INSERTION_LIMIT) PART_SKEW_LIMIT=$(PART_SKEW_LIMIT) \
+	    PORT_ARRIVAL_REFERENCE=$(PORT_ARRIVAL_REFERENCE_$(BASE_LEVEL)) PORT_ARRIVAL_ALLOWANCE=$(PORT_ARRIVAL_ALLOWANCE_$(corner))) ) & ) wait; \
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_result,clock_report_func_$(corner));) \
 	exit $$status
