@@ -20,6 +20,30 @@ foreach seed {11 3 7} {
     puts "route repair: $markers markers, pass with seed $seed"
     detailed_route -output_drc $drc -or_seed $seed -verbose 1
 }
+
+# Markers that the seeds leave lie between a few nets at the SRAMs' pin edge. The wires of those
+# nets are taken out and routed again from their guides, with their neighbours free to make room.
+proc marker_nets {file} {
+    set handle [open $file]
+    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $handle]]]
+    close $handle
+    return [lmap name $names {string range $name 4 end}]
+}
+
+set block [ord::get_db_block]
+foreach round {1 2 3} {
+    set markers [route_markers $drc]
+    if {!$markers} break
+    set rerouted 0
+    foreach name [marker_nets $drc] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+    puts "route repair: $markers markers, wires of $rerouted nets routed again"
+    detailed_route -output_drc $drc -verbose 1
+}
 puts "route repair: [route_markers $drc] markers left"
 
 estimate_parasitics -global_routing
