@@ -688,6 +688,170 @@ its other ports face registers of the top in the adjacent strip.
 outputs, and its input delay is taken as 445 ps, the triggers' budget on the
 same interface.
 
+Power
+-----
+
+Power is the sign-off figure ``power_mw``: mode ``func``, the typical corner,
+the whole ``workload`` run of the bench, and the final netlist with its
+extracted parasitics. The block's figure is the sum of the top's own cells,
+the SRAMs' own Liberty power among them, eight times the tile's figure from
+the tile's own run, and 5 mW for each SRAM (40 mW), which the specification
+adds for the SRAMs' arrays. Power by unit comes from the sign-off power table
+(``make power-units``): registers count with their unit, and every other cell
+with the units of the registers that it drives.
+
+Release 1.2 draws 151.3 mW (run 025):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - part
+     - mW
+     - share
+     - largest units
+   * - eight tiles
+     - 68.8
+     - 45%
+     - filter 5.96 mW a tile (69%), clock tree 1.08, configuration 0.85
+   * - SRAMs, own Liberty power
+     - 25.8
+     - 17%
+     - clock pin 24.2 mW (1.345 pJ at each edge, clocked in every cycle)
+   * - top's logic, clock tree and port buffers
+     - 16.7
+     - 11%
+     - reconstruction store 8.19, clock tree 3.46, refinement 2.53,
+       issue and holdoff 1.01, configuration 0.67
+   * - SRAMs' arrays, added
+     - 40.0
+     - 26%
+     - an estimate, not recoverable
+
+Leakage at TT is 0.028 mW a tile (0.3%) and 1.26 mW in the block (0.8%), of
+which the SRAMs' views give 1.03 mW. Internal power is 57% of the tile and
+83% of the top's own cells.
+
+The target is logic power (``power_mw`` less the SRAMs' 40 mW) at least 10%
+below release 1.2's 111.3 mW, so ``power_mw`` at most 140.1 mW, a saving of
+11.2 mW. The SRAMs' Liberty power is part of that logic power, and nearly all
+of it is the clock pin, so a bank read that no hit uses is worth saving.
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 44
+
+   * - measure
+     - level
+     - expected saving
+     - basis
+   * - each bank clocked only at its write edges and at the reads that a hit
+       can use
+     - top
+     - 10.1 mW
+     - half of each bank's edges are reads, 3.03 mW a channel; selected hits
+       are on in 11, 11, 8.5 and 3% of the workload's cycles, so 22, 22, 17
+       and 6% of the reads stay
+   * - refinement level, search and pick registers clocked only behind a
+       valid hit
+     - top
+     - 1.1 mW
+     - 258 registers a channel (194 at even delays) that load every cycle,
+       about 1.2 uW a clock pin, loaded in about 15% of the cycles
+   * - tile clock tree without BUFx16f and with a slew aim of 68 ps
+     - tile
+     - 0.07 mW a tile, 0.5 mW
+     - middle levels drive about 15 loads, where smaller buffers take less
+       internal power
+   * - downsizing after the tree and after routing
+     - both
+     - 0.06 mW a tile and about 0.2 mW at the top, 0.7 mW
+     - cells with at least 30 ps of setup slack after the tree and 10 ps
+       after routing, register drivers kept after routing
+   * - a narrower pipeline cut in the filter
+     - tile
+     - not taken
+     - the cut after four carry-save levels holds six words a phase; one more
+       level before it adds about 30 ps to rank 2, whose stage has 18.9 ps of
+       slack
+   * - LVT to RVT
+     - both
+     - not taken
+     - leakage is 0.3% of the tile, and a trial swap of 2,516 tile cells saved
+       0.018 mW
+
+The measures add up to 12.4 mW against the 11.2 mW needed. The tile's goal is
+8.50 mW, its release 1.2 figure less its own measures' 0.13 mW, and the
+block's goal is 140.1 mW. Both stand as goals in the sign-off configurations.
+The top's tree and its other registers are left as they are, because every
+other top register loads in each cycle of the workload (the store's input and
+bank stages, the valid line, the cycle counts, and the trigger registers,
+whose clock arrival is held at the ports).
+
+Gated registers and bank reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hit entering the refinement in cycle n (``hit_valid``) searches the words
+read from the banks at edges n and n+1, or n-1 and n at an odd delay, whose
+words wait a cycle in ``late_levels_n``. Each bank is clocked through its own
+clock gate at every edge that writes it and at the edges that may read a word
+that a hit searches. The enables come from the hit path: the selected
+machine's valid bits at the tile pins (``read_early``, odd delays), the hit
+registers beside the tiles (``read_late``) and the qualified hit. The first
+two include hits that the high band then fails to qualify.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 26 20
+
+   * - registers (each channel)
+     - loaded at the edges
+     - read by
+     - enable
+   * - SRAM banks (``u_bank0``, ``u_bank1``) as read
+     - every write edge, and reads at n and n+1 (even delay) or n-1 and n
+       (odd delay)
+     - the level registers
+     - bank write, ``read_early``, ``read_late``, ``hit_valid``
+   * - ``late_levels_n``
+     - n and n+1, odd delays only
+     - ``current_levels`` at n+2
+     - ``read_late``, ``hit_valid``
+   * - ``current_levels``
+     - n+1 and n+2
+     - the search at n+2, ``previous_levels_n`` at n+2
+     - ``hit_valid``, ``wait_valid``
+   * - ``previous_levels_n`` and the search registers
+     - n+2
+     - the search at n+2, the pick registers at n+3
+     - ``wait_valid``
+   * - pick registers
+     - n+3
+     - the place registers at n+4
+     - ``search_valid``
+
+In other cycles these registers and the banks' read data hold older values
+than release 1.2's, and no output reads them then: a search reads the current
+word only where ``search_current`` is set and the previous word only where
+``search_previous`` is set, and each later stage reads its registers only
+behind its valid bit. The project's extra bench compares, in every cycle in
+which a hit searches a word, the store's word with the word that ungated banks
+would give.
+
+Each gate is a ``clock_gate`` wrapper with ``scan_en`` on its test enable, so
+that shift clocks every flop. None of the gated registers has a reset. The
+tree is built through each gate: an SRAM's gate stands beside the SRAM's clock
+pin (``ICGx2``) and takes a tap of its row's ladder chosen so that the SRAM
+leads the registers as before, and each register gate takes a tap chosen so
+that its registers meet the row's other registers. The clock arrival at the
+registers of the ``clk`` ports (band samples in the tiles, reconstruction,
+triggers and ``time_clear``) stays within 10 ps at SS and 5 ps at FF of
+release 1.2's, which the block clock report checks against release 1.2's
+figures.
+
 ECO of release 1.1
 ------------------
 

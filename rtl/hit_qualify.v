@@ -11,7 +11,10 @@ module hit_qualify (
 
     output reg         trig_valid,
     output reg         trig_falling,
-    output reg  [2:0]  trig_index
+    output reg  [2:0]  trig_index,
+
+    output wire        read_early,
+    output wire        read_late
 );
 
     // hit registers beside the tiles
@@ -66,6 +69,13 @@ module hit_qualify (
     wire [2:0] rise_index = machine_index[2:0];
     wire [2:0] fall_index = machine_index[5:3];
     wire       edge_machine = (select_valid == 2'd0);
+
+    // bank reads that a hit of the selected machine may need, two and one cycles before the hit
+    // leaves this unit; either may be a hit that the high band then fails to qualify
+    wire [1:0] machine_valid_early = low_valid[{select_valid, 1'b0} +: 2];
+
+    assign read_early = |machine_valid_early;
+    assign read_late = |machine_valid;
 
     wire rise_pass = machine_valid[0] & (~edge_machine | rise_open);
     wire fall_pass = machine_valid[1] & (~edge_machine | fall_open);

@@ -2,10 +2,12 @@ module hit_refine (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         out_rst_n,
+    input  wire         scan_en,
 
     input  wire         hit_valid,
     input  wire         hit_falling,
     input  wire [2:0]   hit_index,
+    input  wire         read_late,
 
     input  wire         word_valid,
     input  wire [255:0] word,
@@ -40,32 +42,6 @@ module hit_refine (
     // odd delays take one word more
     wire odd_delay = delay[0] & (delay[7:1] != 7'd0) & ~delay[7];
 
-    // the late and previous words are held inverted, to save an inverter after each flop
-    reg [63:0] late_levels_n;
-    reg [63:0] current_levels;
-    reg [63:0] previous_levels_n;
-    reg        late_valid;
-    reg        current_valid;
-    reg        previous_valid;
-
-    always @(posedge clk) begin
-        late_levels_n <= ~{below_fall, above_rise};
-        current_levels <= odd_delay ? ~late_levels_n : {below_fall, above_rise};
-        previous_levels_n <= ~current_levels;
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            late_valid <= 1'b0;
-            current_valid <= 1'b0;
-            previous_valid <= 1'b0;
-        end else begin
-            late_valid <= word_valid;
-            current_valid <= odd_delay ? late_valid : word_valid;
-            previous_valid <= current_valid;
-        end
-    end
-
     // wait for the words
     // the direction is held twice, for the rising and the falling byte selects
     reg       wait_valid;
@@ -82,6 +58,68 @@ module hit_refine (
     always @(posedge clk) begin
         wait_falling <= {2{hit_falling}};
         wait_index <= hit_index;
+    end
+
+    // the late and previous words are held inverted, to save an inverter after each flop
+    reg [63:0] late_levels_n;
+    reg [63:0] current_levels;
+    reg [63:0] previous_levels_n;
+    reg        late_valid;
+    reg        current_valid;
+    reg        previous_valid;
+
+    // The level registers load only at the edges whose words a hit searches: for a hit arriving
+    // in cycle n, late at n and n+1 (odd delays alone), current at n+1 and n+2, previous at n+2.
+    // They hold stale words otherwise, and no search reads them then. The search and pick
+    // registers below load only behind a valid hit in the same way.
+    wire late_clk;
+    wire current_clk;
+    wire search_clk;
+
+    clock_gate u_late_gate (
+        .clk         (clk),
+        .enable      (odd_delay & (read_late | hit_valid)),
+        .test_enable (scan_en),
+        .gated_clk   (late_clk)
+    );
+
+    clock_gate u_current_gate (
+        .clk         (clk),
+        .enable      (hit_valid | wait_valid),
+        .test_enable (scan_en),
+        .gated_clk   (current_clk)
+    );
+
+    // the previous word and the search registers load in the same cycles
+    clock_gate u_search_gate (
+        .clk         (clk),
+        .enable      (wait_valid),
+        .test_enable (scan_en),
+        .gated_clk   (search_clk)
+    );
+
+    always @(posedge late_clk) begin
+        late_levels_n <= ~{below_fall, above_rise};
+    end
+
+    always @(posedge current_clk) begin
+        current_levels <= odd_delay ? ~late_levels_n : {below_fall, above_rise};
+    end
+
+    always @(posedge search_clk) begin
+        previous_levels_n <= ~current_levels;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            late_valid <= 1'b0;
+            current_valid <= 1'b0;
+            previous_valid <= 1'b0;
+        end else begin
+            late_valid <= word_valid;
+            current_valid <= odd_delay ? late_valid : word_valid;
+            previous_valid <= current_valid;
+        end
     end
 
     // window start, as a sample of {current, previous}
@@ -107,7 +145,7 @@ module hit_refine (
             search_valid <= wait_valid;
     end
 
-    always @(posedge clk) begin
+    always @(posedge search_clk) begin
         search_rise_byte <= wait_falling[0] ? 16'd0 : {2{window_byte}};
         search_fall_byte <= wait_falling[1] ? {2{window_byte}} : 16'd0;
         search_base <= window_base;
@@ -153,7 +191,16 @@ module hit_refine (
             pick_valid <= search_valid;
     end
 
-    always @(posedge clk) begin
+    wire pick_clk;
+
+    clock_gate u_pick_gate (
+        .clk         (clk),
+        .enable      (search_valid),
+        .test_enable (scan_en),
+        .gated_clk   (pick_clk)
+    );
+
+    always @(posedge pick_clk) begin
         pick_levels <= levels_coarse;
         pick_fine <= 8'd1 << search_base[2:0];
         pick_base <= search_base;

@@ -1,10 +1,15 @@
 module recon_store (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         recon_valid,
     input  wire [255:0] recon_data,
     input  wire [7:0]   delay,
+
+    input  wire         read_early,
+    input  wire         read_late,
+    input  wire         hit_valid,
 
     output wire         word_valid,
     output wire [255:0] word
@@ -83,15 +88,38 @@ module recon_store (
         end
     end
 
+    // Read clocks. A hit leaving the qualifier in cycle n compares the words read at edges n and
+    // n+1, or n-1 and n for an odd delay, whose words are held a cycle longer in the refinement.
+    // A bank is clocked at every edge that writes it and at those reads alone, so that a bank
+    // read that no hit uses costs no clock. Its read data are then stale, and no window reads them.
+    wire odd_delay = delay[0] & (delay[7:1] != 7'd0) & ~delay[7];
+    wire read_wanted = odd_delay ? (read_early | read_late) : (read_late | hit_valid);
+
     // banks
     wire [5:0]   write_addr = write_count[6:1];
     wire [5:0]   bank0_addr = write_phase[0] ? read_addr : write_addr;
     wire [5:0]   bank1_addr = write_phase[1] ? write_addr : read_addr;
     wire [255:0] bank0_rdata;
     wire [255:0] bank1_rdata;
+    wire         bank0_clk;
+    wire         bank1_clk;
+
+    clock_gate u_bank0_gate (
+        .clk         (clk),
+        .enable      (~write_phase[0] | read_wanted),
+        .test_enable (scan_en),
+        .gated_clk   (bank0_clk)
+    );
+
+    clock_gate u_bank1_gate (
+        .clk         (clk),
+        .enable      (write_phase[1] | read_wanted),
+        .test_enable (scan_en),
+        .gated_clk   (bank1_clk)
+    );
 
     sram_64x256 u_bank0 (
-        .clk   (clk),
+        .clk   (bank0_clk),
         .ce    (1'b1),
         .we    (~write_phase[0]),
         .addr  (bank0_addr),
@@ -100,7 +128,7 @@ module recon_store (
     );
 
     sram_64x256 u_bank1 (
-        .clk   (clk),
+        .clk   (bank1_clk),
         .ce    (1'b1),
         .we    (write_phase[1]),
         .addr  (bank1_addr),

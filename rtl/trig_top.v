@@ -290,6 +290,8 @@ module trig_top #(
     wire [3:0]    qualified_valid;
     wire [3:0]    qualified_falling;
     wire [11:0]   qualified_index;
+    wire [3:0]    read_early;
+    wire [3:0]    read_late;
     wire [3:0]    word_valid;
     wire [1023:0] word;
 
@@ -303,26 +305,34 @@ module trig_top #(
         .select       (select[3:0]),
         .trig_valid   (qualified_valid[0]),
         .trig_falling (qualified_falling[0]),
-        .trig_index   (qualified_index[2:0])
+        .trig_index   (qualified_index[2:0]),
+        .read_early   (read_early[0]),
+        .read_late    (read_late[0])
     );
 
     recon_store u_store0 (
         .clk         (clk),
+        .scan_en     (scan_en),
         .rst_n       (row_rst_n[1]),
         .recon_valid (recon_valid[0]),
         .recon_data  (recon_data[255:0]),
         .delay       (delay[7:0]),
+        .read_early  (read_early[0]),
+        .read_late   (read_late[0]),
+        .hit_valid   (qualified_valid[0]),
         .word_valid  (word_valid[0]),
         .word        (word[255:0])
     );
 
     hit_refine u_refine0 (
         .clk         (clk),
+        .scan_en     (scan_en),
         .rst_n       (row_rst_n[0]),
         .out_rst_n   (core_rst_n),
         .hit_valid   (qualified_valid[0]),
         .hit_falling (qualified_falling[0]),
         .hit_index   (qualified_index[2:0]),
+        .read_late   (read_late[0]),
         .word_valid  (word_valid[0]),
         .word        (word[255:0]),
         .arm         (arm[0]),
@@ -345,26 +355,34 @@ module trig_top #(
         .select       (select[7:4]),
         .trig_valid   (qualified_valid[1]),
         .trig_falling (qualified_falling[1]),
-        .trig_index   (qualified_index[5:3])
+        .trig_index   (qualified_index[5:3]),
+        .read_early   (read_early[1]),
+        .read_late    (read_late[1])
     );
 
     recon_store u_store1 (
         .clk         (clk),
+        .scan_en     (scan_en),
         .rst_n       (row_rst_n[3]),
         .recon_valid (recon_valid[1]),
         .recon_data  (recon_data[511:256]),
         .delay       (delay[15:8]),
+        .read_early  (read_early[1]),
+        .read_late   (read_late[1]),
+        .hit_valid   (qualified_valid[1]),
         .word_valid  (word_valid[1]),
         .word        (word[511:256])
     );
 
     hit_refine u_refine1 (
         .clk         (clk),
+        .scan_en     (scan_en),
         .rst_n       (row_rst_n[2]),
         .out_rst_n   (core_rst_n),
         .hit_valid   (qualified_valid[1]),
         .hit_falling (qualified_falling[1]),
         .hit_index   (qualified_index[5:3]),
+        .read_late   (read_late[1]),
         .word_valid  (word_valid[1]),
         .word        (word[511:256]),
         .arm         (arm[1]),
@@ -387,26 +405,34 @@ module trig_top #(
         .select       (select[11:8]),
         .trig_valid   (qualified_valid[2]),
         .trig_falling (qualified_falling[2]),
-        .trig_index   (qualified_index[8:6])
+        .trig_index   (qualified_index[8:6]),
+        .read_early   (read_early[2]),
+        .read_late    (read_late[2])
     );
 
     recon_store u_store2 (
         .clk         (clk),
+        .scan_en     (scan_en),
         .rst_n       (row_rst_n[5]),
         .recon_valid (recon_valid[2]),
         .recon_data  (recon_data[767:512]),
         .delay       (delay[23:16]),
+        .read_early  (read_early[2]),
+        .read_late   (read_late[2]),
+        .hit_valid   (qualified_valid[2]),
         .word_valid  (word_valid[2]),
         .word        (word[767:512])
     );
 
     hit_refine u_refine2 (
         .clk         (clk),
+        .scan_en     (scan_en),
         .rst_n       (row_rst_n[4]),
         .out_rst_n   (core_rst_n),
         .hit_valid   (qualified_valid[2]),
         .hit_falling (qualified_falling[2]),
         .hit_index   (qualified_index[8:6]),
+        .read_late   (read_late[2]),
         .word_valid  (word_valid[2]),
         .word        (word[767:512]),
         .arm         (arm[2]),
@@ -429,26 +455,34 @@ module trig_top #(
         .select       (select[15:12]),
         .trig_valid   (qualified_valid[3]),
         .trig_falling (qualified_falling[3]),
-        .trig_index   (qualified_index[11:9])
+        .trig_index   (qualified_index[11:9]),
+        .read_early   (read_early[3]),
+        .read_late    (read_late[3])
     );
 
     recon_store u_store3 (
         .clk         (clk),
+        .scan_en     (scan_en),
         .rst_n       (row_rst_n[7]),
         .recon_valid (recon_valid[3]),
         .recon_data  (recon_data[1023:768]),
         .delay       (delay[31:24]),
+        .read_early  (read_early[3]),
+        .read_late   (read_late[3]),
+        .hit_valid   (qualified_valid[3]),
         .word_valid  (word_valid[3]),
         .word        (word[1023:768])
     );
 
     hit_refine u_refine3 (
         .clk         (clk),
+        .scan_en     (scan_en),
         .rst_n       (row_rst_n[6]),
         .out_rst_n   (core_rst_n),
         .hit_valid   (qualified_valid[3]),
         .hit_falling (qualified_falling[3]),
         .hit_index   (qualified_index[11:9]),
+        .read_late   (read_late[3]),
         .word_valid  (word_valid[3]),
         .word        (word[1023:768]),
         .arm         (arm[3]),
