@@ -169,11 +169,11 @@ $(CURDIR)/$(BUILD_DIR)/%_merge.gds: build/%/final.gds flow/common/block_gds.py
 	@cat $@.log
 
 # fill, final report with extracted parasitics, and the GDS merged from the final DEF
-$(BUILD_DIR)/final.key: $(BUILD_DIR)/route.odb $(MERGE_GDS) FORCE
-	$(call stage_key,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.sdc $(MERGE_GDS) $(LAYOUT_SCRIPTS) $(MODE_SDC_FILES),$(LAYOUT_SETTINGS))
+$(BUILD_DIR)/final.key: $(BUILD_DIR)/power.odb $(MERGE_GDS) FORCE
+	$(call stage_key,$(BUILD_DIR)/power.odb $(BUILD_DIR)/power.sdc $(MERGE_GDS) $(LAYOUT_SCRIPTS) $(MODE_SDC_FILES),$(LAYOUT_SETTINGS))
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key | $(BUILD_DIR)/route.odb
-	$(call restore,route,5_2_route,5_1_grt)
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key | $(BUILD_DIR)/power.odb
+	$(call restore,power,5_2_route,5_1_grt)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	for kind in sdc def gds spef v; do cp $(RESULTS)/6_final.$$kind $(BUILD_DIR)/final.$$kind; done
 	cp $(RESULTS)/6_final.odb $@
@@ -234,6 +234,7 @@ include tools/sim.mk
 include tools/scan.mk
 include ci.mk
 include scripts/checks.mk
+include flow/power.mk
 
 # Sign-off from RTL: the tile and the top, each layout with the sign-off command's run on it, and
 # the own checks on both layouts, as steps that run side by side once the steps that they need have

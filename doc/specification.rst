@@ -641,6 +641,15 @@ the SRAM inputs' hold of 55 ps (50 ps with the 10% derate of a typical-only
 view), so each SRAM input needs about two delay cells. Scan shift uses the same
 trees.
 
+The row buffers that drive each tile pin and its row's ladder are ``BUFx8``,
+one size below the trunk's ``BUFx12f``. A top laid out anew with ``BUFx12f``
+there reached its rows 6 to 7 ps earlier than release 1.2's at SS, and the
+rows' neighbours are matched to release 1.2's arrival (run 030). A ladder's
+rung is about 30 ps at SS, so a row's registers can land up to 15 ps from
+their target. Where a row lands more than 5 ps off, its register head is tried
+one size down, about 10 ps slower, with its tap chosen again, and is kept only
+where its registers land closer.
+
 Test
 ----
 
@@ -761,16 +770,17 @@ Measures
      - 1.1 mW
      - 258 registers a channel (194 at even delays) that load every cycle,
        about 1.2 uW a clock pin, loaded in about 15% of the cycles
-   * - tile clock tree without BUFx16f and with a slew aim of 68 ps
-     - tile
-     - 0.07 mW a tile, 0.5 mW
-     - middle levels drive about 15 loads, where smaller buffers take less
-       internal power
    * - downsizing after the tree and after routing
      - both
-     - 0.06 mW a tile and about 0.2 mW at the top, 0.7 mW
-     - cells with at least 30 ps of setup slack after the tree and 10 ps
-       after routing, register drivers kept after routing
+     - 0.05 mW a tile and about 0.2 mW at the top, 0.6 mW
+     - logic cells one size down where at least 30 ps of setup slack stays
+       after the tile's tree and 10 ps after routing at both levels,
+       register drivers kept after routing
+   * - tile clock tree without BUFx16f and with a slew aim of 68 ps
+     - tile
+     - not taken
+     - saves 0.067 mW a tile, but moves the tile's insertion 11 ps later at SS
+       and 6 ps at FF, which the top's tree follows to every port register
    * - a narrower pipeline cut in the filter
      - tile
      - not taken
@@ -783,8 +793,8 @@ Measures
      - leakage is 0.3% of the tile, and a trial swap of 2,516 tile cells saved
        0.018 mW
 
-The measures add up to 12.4 mW against the 11.2 mW needed. The tile's goal is
-8.50 mW, its release 1.2 figure less its own measures' 0.13 mW, and the
+The measures add up to 11.8 mW against the 11.2 mW needed. The tile's goal is
+8.56 mW, its release 1.2 figure less its own measures' 0.05 mW, and the
 block's goal is 140.1 mW. Both stand as goals in the sign-off configurations.
 The top's tree and its other registers are left as they are, because every
 other top register loads in each cycle of the workload (the store's input and

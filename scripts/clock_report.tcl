@@ -187,6 +187,9 @@ if {[llength $part_names]} {
                         $low $mean $high $reference_low $reference_high $low_difference $high_difference $result]
         }
         report "    in [join $scopes]"
+        set order [lsort -real -stride 2 -index 1 [concat {*}[dict get $registers]]]
+        report [format "    earliest %s %.1f ps, latest %s %.1f ps" [lindex $order 0] [lindex $order 1] \
+                    [lindex $order end-1] [lindex $order end]]
     }
 }
 

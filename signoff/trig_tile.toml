@@ -56,3 +56,13 @@ reason = "every tile register is at most 16 bits wide; the port keeps the plan's
 what = "constant_output"
 names = ["cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
 reason = "every tile register is at most 16 bits wide, so the upper half of the read data is zero"
+
+# the power stage's start: the routed tile, before the downsizing on its wires
+[frozen]
+start = "build/trig_tile/route.def"
+keep = ["logic", "pins", "pin_order", "outline"]
+
+# power on the workload, derived in the specification's section Power
+[[goal]]
+figure = "power_mw"
+max = 8.56

@@ -5,3 +5,22 @@ design = "designs/trig_top.json"
 synth = "build/trig_top/synth.v"
 def = "build/trig_top/final.def"
 gds = "build/trig_top/final.gds"
+
+# the power stage's start: the routed top, before the downsizing on its wires
+[frozen]
+start = "build/trig_top/route.def"
+keep = ["logic", "pins", "pin_order", "outline"]
+
+# power on the workload: the logic 10% below release 1.2's 111.3 mW, with the SRAMs' 40 mW
+[[goal]]
+figure = "power_mw"
+max = 140.1
+
+# the locked bench with the gated registers and bank reads compared with ungated copies
+[[extra_bench]]
+top = "trig_top_tb"
+files = ["models/fakeram7_64x256.v", "tb/model/tile_model.sv", "tb/model/top_model.sv", "tb/trig_top_tb.sv",
+         "tb/power/store_read_check.sv", "tb/power/refine_registers_check.sv"]
+inc = ["tb"]
+plusargs = ["+test=refine +reg_period_ns=2.5", "+test=reads +reg_period_ns=2.5", "+test=resets",
+            "+test=random +seed=2 +channels=3 +rounds=2 +reg_phase_ns=7.1013"]

@@ -49,6 +49,9 @@ export SCAN_ENABLE_FANOUT = 16
 
 # clock tree
 export PRE_CTS_TCL = flow/trig_tile/clock_setup.tcl
+# The tree stays release 1.2's. A slew aim of 68 ps without BUFx16f saved 0.067 mW a tile, but
+# moved the tile's insertion 11 ps later at SS and 6 ps at FF, which the top's tree follows and
+# which would move the block's port registers by as much.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 # Skew is held to half the tile's 80 ps, so that the port registers stay within 5% of the period
 # of the mean arrival. The slew aim at SS keeps the clock pins under 60 ps at TT.
@@ -56,10 +59,16 @@ export CTS_MAX_SKEW = 40
 export CTS_MAX_SLEW = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/trig_tile/clock_tree.tcl
+# Cells are downsized after the tree only where 30 ps of setup slack stays, to leave room for the
+# routed wires.
+export DOWNSIZE_SETUP_MARGIN = 30
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = flow/trig_tile/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = flow/trig_tile/detail_route.tcl
+
+# power recovery on the routed tile
+export POWER_ECO_SETUP_MARGIN = 10
 
 # final
 export POST_FINAL_REPORT_TCL = flow/trig_tile/final_report.tcl

@@ -55,6 +55,27 @@ proc clock_pin {inst} {
     error "[$inst getName] has no clk pin"
 }
 
+# The pin where an SRAM joins the tree: its clock gate's clock input, or its own clock pin.
+proc sram_clock_sink {sram} {
+    set driver [[[clock_pin $sram] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] findITerm CLK]
+    }
+    return [clock_pin $sram]
+}
+
+# clock gates that clock an SRAM
+proc sram_clock_gates {} {
+    set gates {}
+    foreach sram [instances_of $::env(SRAM)] {
+        set sink [sram_clock_sink $sram]
+        if {$sink ne [clock_pin $sram]} {
+            lappend gates [$sink getInst]
+        }
+    }
+    return $gates
+}
+
 proc y_of {iterm} {
     return [microns [[$iterm getBBox] yCenter]]
 }

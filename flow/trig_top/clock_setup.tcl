@@ -8,9 +8,29 @@ set buffer $::env(CLOCK_TRUNK_BUFFER)
 set clock_net [[$block findBTerm clk] getNet]
 
 # The tree builder would put the SRAMs on a macro tree of their own, far ahead of the registers.
-# Their clock pins are cut here and hung on the register trees once those are built.
+# Their clock pins, or their clock gates' clock inputs, are cut here and hung on the register trees
+# once those are built.
+set sram_gates [sram_clock_gates]
 foreach sram [instances_of $::env(SRAM)] {
-    [clock_pin $sram] disconnect
+    [sram_clock_sink $sram] disconnect
+}
+
+# An SRAM's clock gate, placed by its enable, drove up to 90 um of wire to the SRAM's clock pin at
+# the macro's corner and took 220 ps at SS. It stands beside that pin instead, one size up, and the
+# ladder's tap reaches it from the strip.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_height [[place_site] getHeight]
+foreach sram [instances_of $::env(SRAM)] {
+    set gate [[[[clock_pin $sram] getNet] getFirstOutput] getInst]
+    if {[lsearch -exact $sram_gates $gate] < 0} continue
+    $gate swapMaster [master_of $::env(SRAM_GATE_CELL)]
+    set box [[clock_pin $sram] getBBox]
+    set x [expr {[$box xMin] - int($::env(SRAM_GATE_SPACE) * $dbu) - [[$gate getMaster] getWidth]}]
+    set core [$block getCoreArea]
+    set y [expr {([$box yCenter] / $row_height) * $row_height}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - $row_height))}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
 }
 
 # strip between the tile and SRAM columns
@@ -43,7 +63,7 @@ for {set row 0} {$row < [llength $rows]} {incr row} {
     for {set step [expr {$::env(CLOCK_LADDER_STEPS) - 1}]} {$step >= 0} {incr step -1} {
         set rung [clock_buffer clk_ladder_${row}_$step $::env(CLOCK_LADDER_BUFFER) $middle $y [list [input_iterm $rung]]]
     }
-    set row_buffer [clock_buffer clk_row_$row $buffer $west $y [list [lindex $tiles $row] [input_iterm $rung]]]
+    set row_buffer [clock_buffer clk_row_$row $::env(CLOCK_ROW_BUFFER) $west $y [list [lindex $tiles $row] [input_iterm $rung]]]
     lappend nodes [list $row_buffer $y]
 }
 
@@ -75,7 +95,7 @@ for {set row 0} {$row < [llength $rows]} {incr row} {
     lappend tree_nets clk_regs_${row}_out
 }
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $sram_gates $inst] < 0} {
         lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }

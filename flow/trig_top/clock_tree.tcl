@@ -121,23 +121,25 @@ set sinks {}
 for {set row 0} {$row < $row_count} {incr row} {
     lappend sinks [list [input_iterm [$block findInst clk_regs_$row]] $row registers clk_regs_${row}_out 0]
 }
+# An SRAM behind a clock gate is timed at its own clock pin, through the gate.
 set clocked {}
+set sram_gates [sram_clock_gates]
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $sram_gates $inst] >= 0} continue
     lappend clocked [list [$inst findITerm CLK] gated [[[$inst findITerm GCLK] getNet] getName] 0]
 }
 foreach sram [instances_of $::env(SRAM)] {
-    lappend clocked [list [clock_pin $sram] pin "" $::env(SRAM_CLOCK_LEAD)]
+    lappend clocked [list [sram_clock_sink $sram] pin [clock_pin $sram] $::env(SRAM_CLOCK_LEAD)]
 }
 foreach entry $clocked {
-    lassign $entry pin kind net lead
+    lassign $entry pin kind object lead
     set row [nearest_row [y_of $pin] $rows]
     if {[$pin getNet] ne "NULL"} {
         $pin disconnect
     }
     $pin connect [lindex [ladder_nets $row] 0]
     set buffer [clock_buffer clk_tap_[llength $sinks] $::env(CLOCK_LADDER_BUFFER) $middle [lindex $rows $row] [list $pin]]
-    lappend sinks [list [input_iterm $buffer] $row $kind [expr {$kind eq "pin" ? $pin : $net}] $lead]
+    lappend sinks [list [input_iterm $buffer] $row $kind $object $lead]
 }
 
 proc sink_arrival {kind object} {
@@ -164,6 +166,38 @@ foreach round {1 2 3} {
     foreach move $moves {
         lassign $move input row time
         hang $input [ladder_nets $row] $time
+    }
+}
+
+# A rung is about 30 ps at SS, so a row's registers can land up to 15 ps off their target. Where a
+# row misses by more than CLOCK_HEAD_TRIM, its head is tried one size down, about 10 ps slower,
+# with its tap chosen again, and kept only where its registers then land closer.
+proc head_error {row target} {
+    return [expr {[mean [register_arrivals [tree_nets clk_regs_${row}_out]]] - $target}]
+}
+
+for {set row 0} {$row < $row_count} {incr row} {
+    set target [lindex $targets $row]
+    set error [head_error $row $target]
+    if {abs($error) <= $::env(CLOCK_HEAD_TRIM)} continue
+    set head [$block findInst clk_regs_$row]
+    set input [input_iterm $head]
+    set master [$head getMaster]
+    set tap [$input getNet]
+    $head swapMaster [master_of $::env(CLOCK_HEAD_SLOW_BUFFER)]
+    estimate_parasitics -placement
+    set span [expr {[mean [register_arrivals [tree_nets clk_regs_${row}_out]]] - [arrival [$tap getFirstOutput]]}]
+    hang $input [ladder_nets $row] [expr {$target - $span}]
+    estimate_parasitics -placement
+    set trimmed [head_error $row $target]
+    if {abs($trimmed) < abs($error)} {
+        puts [format "clock head %d: %s, %+.1f ps from the target instead of %+.1f" $row \
+            $::env(CLOCK_HEAD_SLOW_BUFFER) $trimmed $error]
+    } else {
+        $head swapMaster $master
+        $input disconnect
+        $input connect $tap
+        estimate_parasitics -placement
     }
 }
 

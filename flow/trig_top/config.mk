@@ -71,8 +71,19 @@ export SCAN_ENABLE_FANOUT = 16
 export PRE_CTS_TCL = flow/trig_top/clock_setup.tcl
 export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_LADDER_BUFFER = BUFx4_ASAP7_75t_L
+# A top laid out anew reached its rows' drivers 6 to 7 ps earlier than release 1.2's at SS, and
+# the neighbours stay matched to release 1.2's arrival. The row buffers are one size down, which
+# adds about 10 ps at SS and 6 ps at FF for their load. A buffer ahead of the trunk's root added
+# 27 ps.
+export CLOCK_ROW_BUFFER = BUFx8_ASAP7_75t_L
+# register heads of rows that land more than this off their target are tried one size down
+export CLOCK_HEAD_TRIM = 5
+export CLOCK_HEAD_SLOW_BUFFER = BUFx8_ASAP7_75t_L
 export CLOCK_LADDER_STEPS = 8
 export SRAM_CLOCK_LEAD = 40
+# each SRAM's clock gate, beside its clock pin and clear of the halo and pin keep-out
+export SRAM_GATE_CELL = ICGx2_ASAP7_75t_L
+export SRAM_GATE_SPACE = 1.5
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 60
@@ -84,6 +95,11 @@ export HOLD_SLACK_MARGIN = 10
 export FASTROUTE_TCL = flow/trig_top/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/trig_top/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = flow/trig_top/detail_route.tcl
+# markers above which their nets are not routed again one by one
+export ROUTE_REPAIR_MARKERS = 200
+
+# power recovery on the routed top
+export POWER_ECO_SETUP_MARGIN = 10
 
 # final
 export ADDITIONAL_GDS = $(abspath build/trig_top/trig_tile_merge.gds)

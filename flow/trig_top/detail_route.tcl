@@ -30,10 +30,14 @@ proc marker_nets {file} {
     return [lmap name $names {string range $name 4 end}]
 }
 
+# With more than a few hundred markers the taken-out nets crowd each other and the count grows, so
+# the step runs only below that and stops once a round gains nothing.
 set block [ord::get_db_block]
+set last [route_markers $drc]
 foreach round {1 2 3} {
     set markers [route_markers $drc]
-    if {!$markers} break
+    if {!$markers || $markers > $::env(ROUTE_REPAIR_MARKERS) || ($round > 1 && $markers >= $last)} break
+    set last $markers
     set rerouted 0
     foreach name [marker_nets $drc] {
         set net [$block findNet $name]

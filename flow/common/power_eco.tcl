@@ -1,0 +1,151 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design power_input.odb power_input.sdc
+source [file join [file dirname [info script]] downsize.tcl]
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# timing on the routed wires, read back for each corner
+set spef $::env(RESULTS_DIR)/power_input.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+
+proc worst_slacks {label} {
+    foreach corner $::env(CORNERS) {
+        puts [format "power eco %s: %s setup %.1f ps, hold %.1f ps" $label $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
+}
+worst_slacks before
+
+# start cells and where they stand
+foreach inst [$block getInsts] {
+    set start([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# downsizing on paths with slack at both corners
+# Drivers of registers keep their size. On the routed tile their downsizing raised the registers'
+# internal power at TT by about as much as it saved in the drivers.
+global_route -start_incremental
+set resized [dict create]
+foreach name [downsize_cells $::env(POWER_ECO_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) 1] {
+    dict set resized $name 1
+}
+puts "power eco: [dict size $resized] cells resized"
+
+# Repairs may only touch the resized cells and their nets. Every other cell is held in place and
+# size, because the repairs otherwise move neighbours to make room.
+set open_nets [dict create]
+foreach name [dict keys $resized] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set open_nets [$net getName] 1
+        }
+    }
+}
+set held {}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $resized [$inst getName]]} continue
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $open_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+
+# The repairs run only on a miss, because they pad hold on ends that meet it narrowly.
+set missed 0
+foreach corner $::env(CORNERS) {
+    if {[worst_slack -max -corner $corner] < 0} {
+        set missed 1
+    }
+    if {[worst_slack -min -corner $corner] < $::env(HOLD_SLACK_MARGIN)} {
+        set missed 1
+    }
+}
+if {$missed} {
+    repair_timing_helper -setup
+    repair_timing_helper -hold
+}
+foreach object $held {
+    $object setDoNotTouch 0
+}
+
+# legalize the changed cells alone
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets of every cell whose size or place changed lose their wires, and only they are routed again.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[info exists start($name)] && $start($name) eq $now} continue
+    lappend changed $inst
+}
+set rerouted [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+        dict set rerouted [$net getName] 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+puts "power eco: [llength $changed] cells changed, [dict size $rerouted] nets routed again"
+global_route -end_incremental
+
+set drc $::env(REPORTS_DIR)/power_route_drc.rpt
+detailed_route -output_drc $drc -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $drc -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/power_antennas.log
+
+set handle [open $drc]
+set markers [regexp -all {violation type:} [read $handle]]
+close $handle
+if {$markers} {
+    error "power eco: $markers routing markers left"
+}
+if {![design_is_routed]} {
+    error "power eco: nets left unrouted"
+}
+
+# slack on the new wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+worst_slacks after
+foreach corner $::env(CORNERS) {
+    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
+        error "power eco: timing missed at $corner"
+    }
+}
+
+write_db $::env(POWER_ECO_OUTPUT)
