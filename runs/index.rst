@@ -275,6 +275,61 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
      - 0
      - 3,702 / 3,919 / 4,009
 
+   * - 026
+     - trig_top
+     - release 1.2's function laid out anew, timing and power (tile as release 1.2)
+     - 04f0d74
+     - +131.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - -
+
+   * - 027
+     - trig_top
+     - bank gates placed by their enables, stopped after the clock tree
+     - before 940d932
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - 028
+     - trig_top
+     - bank reads and refinement registers gated, timing and power
+     - before 940d932
+     - +82.7
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - -
+
+   * - 029
+     - both
+     - downsizing after the tile's tree and in the power stage of both levels
+     - before 1db66e4
+     - +20.7 / -
+     - 0
+     - +8.1 / -
+     - 0
+     - 0
+     - -
+
+   * - 030
+     - trig_top
+     - row buffers one size down and register heads trimmed, port registers against release 1.2
+     - before the release commit
+     - -
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+
 Records
 -------
 
@@ -301,3 +356,8 @@ Records
 - 023_eco_form.rst
 - 024_bench_draws_reads.rst
 - 025_release_1_2.rst
+- 026_baseline.rst
+- 027_bank_gates.rst
+- 028_gated_reads.rst
+- 029_flow_measures.rst
+- 030_port_arrival.rst
