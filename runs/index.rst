@@ -330,6 +330,17 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
      - 0
      - -
 
+   * - 031
+     - trig_top
+     - die held at release 1.2's width of 197.694 um
+     - before the release commit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 Records
 -------
 
@@ -361,3 +372,4 @@ Records
 - 028_gated_reads.rst
 - 029_flow_measures.rst
 - 030_port_arrival.rst
+- 031_die_width.rst

@@ -35,6 +35,8 @@ export SYNTH_NETLIST_FILES = build/trig_top/synth.v
 
 # floorplan
 export TOP_UTILIZATION = 52
+# release 1.2's die width, which the chip team's floorplan holds
+export TOP_DIE_WIDTH = 197.694
 export PORT_COLUMN_WIDTH = 3.0
 export SRAM_GAP = 0.5
 export MACRO_ROWS_HALO_X = 0.54

@@ -59,6 +59,14 @@ for {set pass 0} {$pass < 10} {incr pass} {
     if {$next == $taps} break
     set taps $next
 }
+
+# A drop-in replacement keeps the released die, so a width given in TOP_DIE_WIDTH stands, and the
+# utilization at the floorplan follows from it.
+if {$::env(TOP_DIE_WIDTH) ne ""} {
+    set layout [column_layout [expr {int(round($::env(TOP_DIE_WIDTH) * $dbu / $site)) * $site}]]
+    set strip [expr {[dict get $layout strip_end] - [dict get $layout strip_x]}]
+    set taps [expr {[column_taps $column $rows] + [column_taps $strip $rows]}]
+}
 set tap_area [expr {$taps * [master_area $tap_master]}]
 set width [dict get $layout width]
 set free [expr {double($column + $strip) * $height / $dbu / $dbu}]
