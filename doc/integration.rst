@@ -18,10 +18,22 @@ releases.
 Changes in release 2.0
 ----------------------
 
-Release 2.0 is in work. Its function, latency, outline, pins and pin orders
-are release 1.2's. Both levels are laid out anew from the sources in rtl/,
-which now hold the holdoff, so every view changes in content while keeping
-its names.
+Release 2.0 draws less power at the same clock and is a drop-in replacement
+for release 1.2: the same outline (197.694 x 379.62 um), pins, pin orders,
+ports, function and latency. Both levels are laid out anew from rtl/, so every
+view changes in content and keeps its name. The hand-off LEFs give every pin
+at release 1.2's place, layer and shape, which ``make check-pins`` shows
+against a rebuild of release 1.2.
+
+Each SRAM bank is now clocked through a clock gate beside its clock pin, at
+the edges that write it and at the reads that a hit can use, and the
+refinement's level, search and pick registers load only behind a hit. The
+clock arrival at the registers of the ``clk`` ports (band samples,
+reconstruction, triggers and ``time_clear``) stays within 10 ps at SS and
+5 ps at FF of release 1.2's, so the decimators, the acquisition DSP and the
+acquisition controller keep their matched insertion. Power on the sustained
+workload at the typical corner is given in the README with the run that
+measured it.
 
 Changes in release 1.2
 ----------------------
