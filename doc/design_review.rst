@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and
 worked concrete cases through it. Each finding below is carried by the
 specification, and each names the test or run that covers it. A second reading
 of the plan later added cases S1 to S5. The change of release 1.1, the trigger
-holdoff applied by ECO, was reviewed in the same way and gave C1 to C4.
+holdoff applied by ECO, was reviewed in the same way and gave C1 to C4, and the
+power recovery of release 2.0 gave P1 to P5.
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +181,58 @@ holdoff applied by ECO, was reviewed in the same way and gave C1 to C4.
        ``test=refine``, ``test=registers``, ``test=resets``) unchanged with
        ``H`` at 0, and ``H`` written to 0 in ``test=holdoff``, passing
 
+   * - P1
+     - Offset 16 and one qualified hit at band sample 2 in cycle n, with none
+       in cycle n-1: the window lies wholly in the previous word. With the
+       previous-word register gated off while no hit is refined, it still
+       holds the last hit's word, and ``trig_time`` differs from the model.
+     - high
+     - Only registers that a hit reads in the cycle after they load are gated,
+       and each loads at the edges of its hit's words, taken one stage early.
+       The banks are clocked at every read that a hit can use. The
+       specification names each gated register and bank read with the cycles
+       that read it.
+     - the locked refine run, whose hits include 1,308 windows wholly in the
+       previous word with no hit the cycle before (16 of them the exact case),
+       and the extra bench's checkers of the bank words and the refinement
+       registers (run 028 and the extra bench's commit)
+   * - P2
+     - An ``ICGx1`` driving 16 flops delays them about 75 ps at SS, so flops
+       capturing SRAM data see 115 ps of skew against 100.
+     - high
+     - The tree is built through each gate, which takes the place of a buffer
+       level: a register gate's tap is chosen so that its registers meet the
+       row's others, and an SRAM's gate stands beside the SRAM's clock pin as
+       ``ICGx2``, after a gate placed by its enable took 205 to 260 ps.
+     - block and tile clock reports at SS and FF, sign-off's clocks and slack
+       checks (runs 027, 030 and the release run)
+   * - P3
+     - The tile's configuration registers are already gated and every other
+       tile register loads in each valid cycle, so gating finds nothing in
+       the tiles, and the clock-pin figure was high.
+     - medium
+     - The tile's share comes from the layout flow (downsizing after the
+       tree and in the power stage). Each measure carries its expected saving,
+       shown to add up before the RTL changed.
+     - the breakdown of release 1.2 and the estimate table in the
+       specification, runs 028 and 029
+   * - P4
+     - Removing one trunk level clocks the port registers about 30 ps
+       earlier while the decimators, the DSP and the controller stay matched
+       to release 1.2.
+     - medium
+     - The block clock report holds the earliest and latest register of each
+       port group within 10 ps at SS and 5 ps at FF of release 1.2's. A layout
+       made anew missed at FF, and the row buffers and the register heads
+       were tuned to bring it back.
+     - ``make check-clock`` on every attempt and at release (runs 026 to 030)
+   * - P5
+     - 0.9 x 111.3 + 40 = 140.17 mW, so 140.2 mW met the stated figure while
+       missing the 10% cut.
+     - low
+     - The target is ``power_mw`` at most 140.1 mW.
+     - the goal on ``power_mw`` in the top's sign-off configuration
+
 Checked and sound: register-port resets mid-handshake, the delay range 2 to 128
 over alternating banks, the 16-cycle qualification counter, port budgets
 against the mean clock arrival, clock insertion of about 460 ps, the latency
@@ -198,3 +251,10 @@ driving the ports, the fanout of the new loads, the timing of a 16-bit
 decrement, the latency of 13 cycles, scan chains with about 38 places spare
 each, the outline within its goal, and the frozen, equivalence and RTL checks
 with the removed cells listed and the registers keeping their names.
+
+Checked and sound in the release 2.0 change: the split of release 1.2's
+151.3 mW into the tiles, the SRAMs and the top's own logic, the 0.8 mW of the
+block for each 0.1 mW of a tile, about 1.2 uW a flop clock pin at TT, the
+leakage of an LVT flop, enable setup at SS with the uncertainty and OCV for an
+enable from a flop or a short cone, gates held open by ``scan_en`` in shift,
+and the top's utilization within 2 points of 52% before the change.

@@ -12,8 +12,9 @@ Figures below name the run that measured them (runs of the run index).
 Release 1.0 is commit fc17173 (run 020). Release 1.1 is commit 474ec4d (run
 022): release 1.0's layout of the top with the ECO of run 021, and the tile of
 release 1.0 unchanged. Release 1.2 is commit 93096bc (run 025),
-with the layouts and views of release 1.1. doc/releases.rst lists the
-releases.
+with the layouts and views of release 1.1. Release 2.0 is commit 8abe9f9
+(run 032), both levels laid out anew for less power. doc/releases.rst lists
+the releases.
 
 Changes in release 2.0
 ----------------------

@@ -35,6 +35,16 @@ which commit a release is.
        sign-off configuration, and the bench kills the mutants that further
        draws left alive and compares the triggers around register reads (runs
        023 and 024).
+   * - 2.0
+     - 8abe9f9
+     - 032
+     - Power recovery at the same clock, outline, pins, pin orders, ports,
+       function and latency: the SRAM banks clocked only for their writes and
+       for the reads that a hit can use, the refinement's registers loaded
+       only behind a hit, downsizing after the tile's tree and in a power
+       stage on both routed databases. Both levels laid out anew from rtl/,
+       which holds the holdoff, with release 1.2's locked bench (runs 026 to
+       031).
 
 Rebuilding a release
 --------------------
@@ -49,8 +59,8 @@ made a link to an empty folder with room and an empty home:
    mkdir -p /var/cache/trigger/build && ln -s /var/cache/trigger/build build
    HOME=$(mktemp -d) make release
 
-with ``COMMIT`` fc17173 for release 1.0, 474ec4d for release 1.1 and 93096bc
-for release 1.2. Release 1.1's ``make release`` also needs ``git archive`` of
+with ``COMMIT`` fc17173 for release 1.0, 474ec4d for release 1.1, 93096bc
+for release 1.2 and 8abe9f9 for release 2.0. Release 1.1's ``make release`` also needs ``git archive`` of
 fc17173, which its ECO rebuilt release 1.0 from, so its clone must hold that
 commit. Release 1.2 builds release 1.0's top from its own tree and checks its
 final DEF against the released one before the ECO starts.

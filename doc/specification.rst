@@ -929,3 +929,11 @@ Change history
        patches of release 1.0's frozen sources, and the delivered top has a
        sign-off configuration of its own with the ECO's goals.
      - the form that the requirements give an ECO
+   * - 2.0
+     - no change of function, latency, ports, pins or outline. The SRAM banks
+       are clocked only for their writes and the reads that a hit can use,
+       and the refinement's level, search and pick registers load only behind
+       a hit. The holdoff is part of rtl/, and both levels are laid out anew
+       with the power stage.
+     - power on the sustained workload 10% lower in the logic, as a drop-in
+       replacement for release 1.2

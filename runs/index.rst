@@ -322,7 +322,7 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
    * - 030
      - trig_top
      - row buffers one size down and register heads trimmed, port registers against release 1.2
-     - before the release commit
+     - before 8abe9f9
      - -
      - 0
      - -
@@ -333,13 +333,24 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
    * - 031
      - trig_top
      - die held at release 1.2's width of 197.694 um
-     - before the release commit
+     - before 8abe9f9
      - -
      - -
      - -
      - -
      - -
      - -
+
+   * - 032
+     - both
+     - release 2.0: sign-off with the release bars, own checks, hand-off, one make
+     - 8abe9f9
+     - +20.7 / +57.1
+     - 0
+     - +8.1 / +6.5
+     - 0
+     - 0
+     - 3,686 / 3,965
 
 Records
 -------
@@ -373,3 +384,4 @@ Records
 - 029_flow_measures.rst
 - 030_port_arrival.rst
 - 031_die_width.rst
+- 032_release_2_0.rst
