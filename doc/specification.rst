@@ -657,7 +657,8 @@ Scan flops replace every register but the flops of the reset synchronizers,
 which have asynchronous resets. Each tile has its own chains, the top has
 chains for ``clk`` and one for ``reg_clk``, and no chain is longer than 300
 flops or ends on a synchronizer's first stage. Clock gates are ``ICGx1`` cells
-behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``. In
+behind the ``clock_gate`` wrapper (the SRAM banks' gates are sized to ``ICGx2`` by the
+flow), with their test enable on ``scan_en``. In
 ``shift`` mode ``rst_n`` and ``reg_rst_n`` are held inactive and ``scan_en``
 high. A chain count is the register count divided by 270, rounded up, so
 that every chain stays under 300 flops after repair. The tile has 9 chains
