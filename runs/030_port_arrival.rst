@@ -67,8 +67,10 @@ Differences of the earliest and latest register of each group from release
 
 At SS the last layout is within +0.5 to +8.5 ps, against 10. It passes at
 both corners, with the trigger group's latest register 0.1 ps and
-``time_clear`` 0.2 ps inside the FF limit. Its top draws 29.9 mW of its own,
-and the block 138.3 mW with the tiles at 8.556 mW. A buffer ahead of the root
+``time_clear`` 0.2 ps inside the FF limit. The layout with the row buffers
+changed and the heads not yet trimmed drew 29.9 mW in the top's own cells,
+138.3 mW in the block with the tiles at 8.556 mW; the trimmed one's power was
+measured in the release (run 032). A buffer ahead of the root
 with the row buffers as before was also laid out (27.5 ps later at the rows),
 and a tighter skew bound for the top's trees (20 ps for 30) gave the same tree
 as before.
