@@ -77,6 +77,11 @@ pins, pin order and outline), which passed at both levels.
      - 138.93 mW
      - 138.37 mW
 
+The block figure with the flow's measures adds eight times the tile's figure
+and the SRAMs' 40 mW to the top's own cells, as the sign-off command forms it,
+because the top's run beside a partial tile run counted the tiles at nothing
+(run 031).
+
 The block clock report of this layout missed at FF in every port group, each
 group about 6 ps early::
 
