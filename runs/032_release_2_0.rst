@@ -140,4 +140,9 @@ CI
 CI of 8abe9f9 passed 10 of 10 steps in 1,706 s on 15 cores with the
 release's top sign-off beside it, over the 20-minute aim; the top's function
 check took 1,705 s of it (bench 563 s with its build, coverage, mutants), and
-its twelve runs took 54 s against the bench's 40 s. CI8
+its twelve runs took 54 s against the bench's 40 s. Held to 8 cores
+(``CI_CORES=8``), with the release's last 25 minutes beside it, every other
+step passed within 4 minutes, but ``ci.mk`` gives the top's function check only
+the 4 threads left after one lane of 4: its bench ended after 1,849 s and its
+coverage after 3,054 s, and its mutant check had not ended when this record was
+written, so no 8-core time is recorded.

@@ -121,7 +121,8 @@ Open items and known weaknesses, which no check of the release judges:
   which the bench check notes but does not fail;
 - CI of the release commit took 28 minutes on 15 cores with the release's
   sign-off beside it, over the 20-minute aim; the top's function check is
-  nearly all of it (run 032).
+  nearly all of it. On 8 cores `ci.mk` gives that check 4 threads, and it had
+  not ended after 51 minutes, so no 8-core time is recorded (run 032).
 
 ## Use
 
