@@ -1,5 +1,5 @@
 # core clock
-create_clock -name clk -period 888.9 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -24,7 +24,7 @@ set outside [at_mean_arrival clk]
 
 # band samples, west edge
 set band_inputs [get_ports {band_valid band_data[*]}]
-set_input_delay {*}$outside -max 450 $band_inputs
+set_input_delay {*}$outside -max 415 $band_inputs
 set_input_delay {*}$outside -min 0 $band_inputs
 
 # configuration port and reset, east edge

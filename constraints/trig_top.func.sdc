@@ -1,5 +1,5 @@
 # core clock
-create_clock -name clk -period 888.9 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -34,20 +34,20 @@ set port_outside [at_mean_arrival reg_clk]
 
 # band samples, west edge
 set band_inputs [get_ports {band_valid[*] band_data[*]}]
-set_input_delay {*}$core_outside -max 355 $band_inputs
+set_input_delay {*}$core_outside -max 320 $band_inputs
 set_input_delay {*}$core_outside -min 0 $band_inputs
 
 # full reconstruction, upper east edge
 set recon_inputs [get_ports {recon_valid[*] recon_data[*]}]
-set_input_delay {*}$core_outside -max 400 $recon_inputs
+set_input_delay {*}$core_outside -max 360 $recon_inputs
 set_input_delay {*}$core_outside -min 0 $recon_inputs
 
 # triggers and time base, lower east edge
 set trigger_outputs [get_ports {trig_valid[*] trig_time[*]}]
-set_output_delay {*}$core_outside -max 445 $trigger_outputs
+set_output_delay {*}$core_outside -max 400 $trigger_outputs
 set_output_delay {*}$core_outside -min 0 $trigger_outputs
 
-set_input_delay {*}$core_outside -max 445 [get_ports time_clear]
+set_input_delay {*}$core_outside -max 400 [get_ports time_clear]
 set_input_delay {*}$core_outside -min 0 [get_ports time_clear]
 
 # register port, lower east edge
@@ -63,19 +63,19 @@ set_output_delay {*}$port_outside -min 0 $register_outputs
 # The request level crosses into clk through a three-flop synchronizer while the
 # address and data registers hold still, so these paths need only settle within
 # one core period and have no hold requirement.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # The acknowledge level returns through a two-flop synchronizer while the read
 # data registers hold still, so the same one-period bound applies.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # asynchronous resets
 # Both resets assert asynchronously and are released through a synchronizer in
 # their own domain, so the wire to the synchronizer is bounded and its hold is
 # left to the synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # scan chains
@@ -93,14 +93,14 @@ for {set bit 0} {$bit < $port_chain} {incr bit} {
     lappend ${owner}_scan_out scan_out\[$bit\]
 }
 
-set_input_delay {*}$core_outside -max 355 [get_ports $tile_scan_in]
+set_input_delay {*}$core_outside -max 320 [get_ports $tile_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $tile_scan_in]
-set_output_delay {*}$core_outside -max 355 [get_ports $tile_scan_out]
+set_output_delay {*}$core_outside -max 320 [get_ports $tile_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $tile_scan_out]
 
-set_input_delay {*}$core_outside -max 445 [get_ports $own_scan_in]
+set_input_delay {*}$core_outside -max 400 [get_ports $own_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $own_scan_in]
-set_output_delay {*}$core_outside -max 445 [get_ports $own_scan_out]
+set_output_delay {*}$core_outside -max 400 [get_ports $own_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $own_scan_out]
 
 set_input_delay {*}$port_outside -max 4500 [get_ports scan_in\[$port_chain\]]

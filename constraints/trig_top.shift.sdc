@@ -65,12 +65,12 @@ set_output_delay {*}$port_outside -min 0 $register_outputs
 # The request level crosses into clk through a three-flop synchronizer while the
 # address and data registers hold still, so these paths need only settle within
 # one core period and have no hold requirement.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # The acknowledge level returns through a two-flop synchronizer while the read
 # data registers hold still, so the same one-period bound applies.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # scan chains

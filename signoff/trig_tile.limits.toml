@@ -14,10 +14,12 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# core clock at 1.25 GHz, the 20 GS/s converter clock divided by 16; the
+# uncertainty stays absolute, since jitter and margin do not scale with it
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.8889
+period_ns = 0.8
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]

@@ -24,7 +24,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[timing.port]]
 name = ["band_valid", "band_data"]
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.415]
 
 [[timing.port]]
 name = ["cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "rst_n", "scan_in"]
@@ -62,7 +62,8 @@ reason = "every tile register is at most 16 bits wide, so the upper half of the 
 start = "build/trig_tile/route.def"
 keep = ["logic", "pins", "pin_order", "outline"]
 
-# power on the workload, derived in the specification's section Power
+# power on the workload at 1.25 GHz: release 2.0's energy a cycle plus 1%, derived in the
+# specification's section Power
 [[goal]]
 figure = "power_mw"
-max = 8.56
+max = 9.60

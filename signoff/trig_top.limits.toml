@@ -15,13 +15,17 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# each SRAM's array: the specification's 5 mW at 1.125 GHz, at the same
+# energy a cycle (4.44 pJ) at 1.25 GHz; it feeds the static drop as well
 [power]
-macro_mw.fakeram7_64x256 = 5.0
+macro_mw.fakeram7_64x256 = 5.56
 
+# core clock at 1.25 GHz, the 20 GS/s converter clock divided by 16; the
+# uncertainty stays absolute, since jitter and margin do not scale with it
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.8889
+period_ns = 0.8
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
@@ -36,23 +40,23 @@ modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 
-# band samples, west edge, from the decimators
+# band samples, west edge, from the decimators: 40% of the period
 [[timing.port]]
 name = ["band_valid", "band_data"]
 modes = ["func"]
-input_ns = [0.0, 0.355]
+input_ns = [0.0, 0.320]
 
-# full reconstruction, upper east edge, from the acquisition DSP
+# full reconstruction, upper east edge, from the acquisition DSP: 45%
 [[timing.port]]
 name = ["recon_valid", "recon_data"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.360]
 
-# triggers, lower east edge, to the acquisition controller
+# triggers, lower east edge, to the acquisition controller: 50%
 [[timing.port]]
 name = ["trig_valid", "trig_time"]
 modes = ["func"]
-output_ns = [0.0, 0.445]
+output_ns = [0.0, 0.400]
 
 # register port, lower east edge, on reg_clk
 [[timing.port]]

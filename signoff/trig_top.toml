@@ -11,10 +11,10 @@ gds = "build/trig_top/final.gds"
 start = "build/trig_top/route.def"
 keep = ["logic", "pins", "pin_order", "outline"]
 
-# power on the workload: the logic 10% below release 1.2's 111.3 mW, with the SRAMs' 40 mW
+# power on the workload at 1.25 GHz: release 2.0's 138.5 mW at the same energy a cycle plus 1%
 [[goal]]
 figure = "power_mw"
-max = 140.1
+max = 155.4
 
 # the locked bench with the gated registers and bank reads compared with ungated copies, on the
 # two runs with the most searches at both delay parities; the mutant check flattens the design, so
