@@ -10,10 +10,11 @@ fourstate:
 	    print("\n".join(["-I " + i for i in d["bench"]["inc"]] + ["tb/models/asap7_icg.v"] + d["files"] + d["bench"]["files"]))' \
 	    designs/$(LEVEL).json > $(FOURSTATE_DIR)/files.f
 	@top=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' designs/$(LEVEL).json); \
+	period=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/$(LEVEL).json); \
 	status=0; \
 	for test in $(FOURSTATE_TESTS); do \
 	    name=$${test#+test=}; \
-	    $(SIM_EXE) sim -f $(FOURSTATE_DIR)/files.f --top $$top --seed 1 --threads 4 $$test +period_ns=0.8889 \
+	    $(SIM_EXE) sim -f $(FOURSTATE_DIR)/files.f --top $$top --seed 1 --threads 4 $$test +period_ns=$$period \
 	        > $(FOURSTATE_DIR)/$$name.log 2>&1; \
 	    result=$$?; \
 	    last=$$(grep -E 'BENCH (PASS|FAIL)' $(FOURSTATE_DIR)/$$name.log | tail -1); \
