@@ -125,7 +125,8 @@ proc port_registers {side ports clocked} {
 set problems {}
 if {[llength $part_names]} {
     set reference_file [require_env PORT_ARRIVAL_REFERENCE]
-    set allowance [require_env PORT_ARRIVAL_ALLOWANCE]
+    # with no allowance the arrival is shown beside the reference and not judged
+    set allowance [expr {[info exists ::env(PORT_ARRIVAL_ALLOWANCE)] ? $::env(PORT_ARRIVAL_ALLOWANCE) : ""}]
     set port_groups {
         band       from {band_valid[*] band_data[*]}
         recon      from {recon_valid[*] recon_data[*]}
@@ -156,7 +157,11 @@ if {[llength $part_names]} {
         dict set clocked [string range $pin 0 [expr {[string last / $pin] - 1}]] $time
     }
 
-    report "  port registers against $reference_file, allowance $allowance ps at $::env(CORNER)"
+    if {$allowance eq ""} {
+        report "  port registers beside $reference_file at $::env(CORNER), not judged"
+    } else {
+        report "  port registers against $reference_file, allowance $allowance ps at $::env(CORNER)"
+    }
     report [format "  %-28s %6s %8s %8s %8s %8s %8s %8s %8s  %s" group registers min mean max "ref min" "ref max" "min diff" "max diff" result]
     foreach {group side patterns} $port_groups {
         set ports [get_ports -quiet $patterns]
@@ -181,8 +186,12 @@ if {[llength $part_names]} {
             lassign [dict get $reference $::env(CORNER) $group] reference_low reference_high
             set low_difference [expr {$low - $reference_low}]
             set high_difference [expr {$high - $reference_high}]
-            set result "[judge "shift of $group min arrival" [expr {abs($low_difference)}] $allowance]"
-            append result " [judge "shift of $group max arrival" [expr {abs($high_difference)}] $allowance]"
+            if {$allowance eq ""} {
+                set result shown
+            } else {
+                set result "[judge "shift of $group min arrival" [expr {abs($low_difference)}] $allowance]"
+                append result " [judge "shift of $group max arrival" [expr {abs($high_difference)}] $allowance]"
+            }
             report [format "  %-28s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %+8.1f %+8.1f  %s" $group [dict size $registers] \
                         $low $mean $high $reference_low $reference_high $low_difference $high_difference $result]
         }
@@ -211,5 +220,8 @@ if {[llength $faults] || [llength $problems]} {
     report "FAIL clock_report $design: [join $verdict {, }]"
     exit 1
 }
-set port_note [expr {[llength $part_names] ? ", port registers within $allowance ps of the reference" : ""}]
+set port_note ""
+if {[llength $part_names]} {
+    set port_note [expr {$allowance eq "" ? ", port registers shown beside the reference" : ", port registers within $allowance ps of the reference"}]
+}
 report "PASS clock_report $design: insertion and skew within their limits (max arrival against insertion, max - min against skew)$port_note"

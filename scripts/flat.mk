@@ -16,10 +16,11 @@ SKEW_LIMIT_trig_tile = 80
 PART_INSERTION_LIMIT = $(INSERTION_LIMIT_trig_tile)
 PART_SKEW_LIMIT = $(SKEW_LIMIT_trig_tile)
 
-# clock arrival at the top's port registers, against release 1.2
-PORT_ARRIVAL_REFERENCE_trig_top = scripts/port_arrival_release_1_2.txt
-PORT_ARRIVAL_ALLOWANCE_SS = 10
-PORT_ARRIVAL_ALLOWANCE_FF = 5
+# Clock arrival at the top's port registers, shown beside release 2.0's. The chip team closes its
+# interfaces again at 1.25 GHz, so no allowance binds it; set PORT_ARRIVAL_ALLOWANCE_SS and _FF to judge it.
+PORT_ARRIVAL_REFERENCE_trig_top = scripts/port_arrival_release_2_0.txt
+PORT_ARRIVAL_ALLOWANCE_SS =
+PORT_ARRIVAL_ALLOWANCE_FF =
 
 # A level's routed netlist and parasitics: sign-off's export and extraction, unless the routed
 # database is newer than they are.
