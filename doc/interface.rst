@@ -29,7 +29,7 @@ block's registers. In ``shift`` every port has 3 ns in and out.
      -
      - east, middle
      -
-     - core clock, 1.125 GHz
+     - core clock, 1.25 GHz
    * - ``rst_n``
      - in
      - 1
@@ -42,49 +42,49 @@ block's registers. In ``shift`` every port has 3 ns in and out.
      - 1
      - ``clk``
      - lower east
-     - 445 ps
+     - 400 ps
      - marks cycle 0 of the timestamps
    * - ``band_valid``
      - in
      - 8
      - ``clk``
      - west, bit ``t`` at tile ``t``
-     - 355 ps
+     - 320 ps
      - band ``t`` carries samples this cycle
    * - ``band_data``
      - in
      - 512
      - ``clk``
      - west, bits ``64t+63:64t`` at tile ``t``
-     - 355 ps
+     - 320 ps
      - eight samples of band ``t``
    * - ``recon_valid``
      - in
      - 4
      - ``clk``
      - upper east
-     - 400 ps
+     - 360 ps
      - reconstruction of channel ``c`` is valid
    * - ``recon_data``
      - in
      - 1024
      - ``clk``
      - upper east, channel 3 northmost
-     - 400 ps
+     - 360 ps
      - 32 full-rate samples of channel ``c`` in bits ``256c+255:256c``
    * - ``trig_valid``
      - out
      - 4
      - ``clk``
      - lower east
-     - 445 ps
+     - 400 ps
      - trigger of channel ``c``
    * - ``trig_time``
      - out
      - 192
      - ``clk``
      - lower east
-     - 445 ps
+     - 400 ps
      - timestamp of channel ``c`` in bits ``48c+47:48c``
    * - ``reg_clk``
      - in
@@ -139,6 +139,10 @@ block's registers. In ``shift`` every port has 3 ns in and out.
 ``scan_in`` and ``scan_out`` bits ``TILE_CHAINS*t`` to ``TILE_CHAINS*t+TILE_CHAINS-1``
 belong to tile ``t``. The next ``CORE_CHAINS`` bits are the top's ``clk``
 chains and the last bit is its ``reg_clk`` chain.
+
+In ``func`` the scan ports have the budget of their edge: 320 ps for the
+tile chains on the west edge, 400 ps for the top's ``clk`` chains and 4.5 ns
+for its ``reg_clk`` chain on the lower east edge.
 
 Tile ports
 ----------
