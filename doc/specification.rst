@@ -3,8 +3,8 @@ Trigger block specification
 
 The trigger block is the whole digital trigger of a four-channel acquisition
 ASIC. Each channel is split into a low and a high frequency band, and each band
-arrives as eight 8-bit two's-complement samples per cycle of the 1.125 GHz core
-clock (18 GS/s after 2:1 decimation). Eight identical tiles filter each band,
+arrives as eight 8-bit two's-complement samples per cycle of the 1.25 GHz core
+clock (20 GS/s after 2:1 decimation). Eight identical tiles filter each band,
 compare it with two programmable levels and run four trigger machines on it.
 The top pairs the two bands of a channel, refines each hit on the channel's full
 reconstruction (32 samples per cycle) and issues one 48-bit timestamp per
@@ -15,6 +15,12 @@ The block is a hard macro on ASAP7 with two levels. ``trig_tile`` is hardened
 once and placed eight times. ``trig_top`` holds the eight tiles, eight SRAMs of
 64 x 256 bits and the top's own logic. Ports and registers are listed in the
 interface description (doc/interface.rst), which this document does not repeat.
+
+Release 3.0, described here, serves the 20 GS/s grade of the scope, whose core
+clock is the converter clock divided by 16. Release 2.0 is the same design at
+1.125 GHz (888.9 ps) and stays the part for the 18 GS/s grade. Both have the
+same outline, pins, pin orders, ports, function and latency in cycles, so one
+testbench, one set of FIFO offsets and one chip floorplan serve both grades.
 
 Conventions
 -----------
@@ -235,9 +241,9 @@ A stage is the set of register-to-register paths that end at one rank. The
 registers that carry a value from one cycle to the next (history, level states,
 width counters, runt flags) belong to the stage whose logic they feed, and are
 not a stage of their own. On the routed tile the worst path of each of the five
-stages into ranks 2 to 6 is at least 60% of the period (533 ps) with no
-negative slack. No flop drives more than 16 loads, counted through buffers and
-inverters, clock, scan and reset nets aside.
+stages into ranks 2 to 6 is at least 60% of the period (480 ps at 800 ps) with
+no negative slack. No flop drives more than 16 loads, counted through buffers
+and inverters, clock, scan and reset nets aside.
 
 Top
 ---
@@ -395,6 +401,14 @@ low, no access is acknowledged, with one exception: an acknowledge that
 first 31 cycles out of reset, the time in which the port withdraws a request
 whose acknowledge it took before the reset.
 
+The wait is counted in core cycles, so it is shortest at the fastest grade.
+With ``reg_clk`` at 100 MHz the port has withdrawn such a request 22 ns after
+the reset at the latest, and the core sees that three cycles (2.4 ns) later, at
+24.4 ns. The earliest access after a core reset of 4 cycles starts 38 cycles
+after the reset, 30.4 ns at 800 ps (33.8 ns at 888.9 ps), so the wait holds
+with 6 ns to spare (run 014). It rests on ``reg_clk`` at 100 MHz or faster and
+on a core period of at least 0.63 ns.
+
 A register-port reset alone (``reg_rst_n``) clears ``reg_ack`` and the pending
 request. An access that the core has already started completes, and its
 acknowledge is discarded. The first request after the reset ends is taken once
@@ -425,11 +439,14 @@ Latency and throughput
      - 128
      - 128
    * - tile coarse latency, pins to hits
-     - 6 cycles
+     - 6 cycles (4.8 ns)
      - 10 cycles
    * - block latency, samples to triggers
-     - 13 cycles
+     - 13 cycles (10.4 ns)
      - 20 cycles
+
+Latency is fixed in cycles, so release 2.0 takes 5.33 ns in the tile and
+11.56 ns in the block at 888.9 ps.
 
 Reference model and exactness
 -----------------------------
@@ -574,7 +591,9 @@ Release 1.1 keeps this outline. Its holdoff adds 136 registers and clock
 gates, all with scan, and their logic to the top by an ECO on release 1.0's
 routed top. The same patch put into release 1.0's floorplan gives 3,375 um2
 of cells, taps included, over the same 6,355 um2, and the utilization check
-reads 53.1%, within the target's 2 points (run 021).
+reads 53.1%, within the target's 2 points (run 021). Release 2.0's top reads
+53.3% (run 031), so about 44 um2 of cells can still be added to the top before
+it reaches the 54% that the target allows (design review, finding G1).
 
 With the RTL frozen at e0f61f2, before the register copies, the same
 derivation gave 2,708 um2 of cells, 5,523 um2 of free area, an 11.56 um strip
@@ -643,12 +662,21 @@ trees.
 
 The row buffers that drive each tile pin and its row's ladder are ``BUFx8``,
 one size below the trunk's ``BUFx12f``. A top laid out anew with ``BUFx12f``
-there reached its rows 6 to 7 ps earlier than release 1.2's at SS, and the
-rows' neighbours are matched to release 1.2's arrival (run 030). A ladder's
-rung is about 30 ps at SS, so a row's registers can land up to 15 ps from
-their target. Where a row lands more than 5 ps off, its register head is tried
-one size down, about 10 ps slower, with its tap chosen again, and is kept only
-where its registers land closer.
+there reached its rows 6 to 7 ps earlier than release 1.2's at SS, which
+release 2.0 could not accept (run 030). A ladder's rung is about 30 ps at SS,
+so a row's registers can land up to 15 ps from their target. Where a row lands
+more than 5 ps off, its register head is tried one size down, about 10 ps
+slower, with its tap chosen again, and is kept only where its registers land
+closer.
+
+Release 2.0 held the clock arrival at the registers of the ``clk`` ports (band
+samples in the tiles, reconstruction, triggers and ``time_clear``) within 10 ps
+at SS and 5 ps at FF of release 1.2's, so that the decimators, the acquisition
+DSP and the acquisition controller kept their matched insertion. Release 3.0
+does not hold it, because the chip team closes these interfaces again at
+1.25 GHz. The block clock report shows the arrival of each port group beside
+release 2.0's (scripts/port_arrival_release_2_0.txt) and does not judge it. The
+insertion and skew limits above stand.
 
 Test
 ----
@@ -662,17 +690,87 @@ flow), with their test enable on ``scan_en``. In
 ``shift`` mode ``rst_n`` and ``reg_rst_n`` are held inactive and ``scan_en``
 high. A chain count is the register count divided by 270, rounded up, so
 that every chain stays under 300 flops after repair. The tile has 9 chains
-from its first synthesis. The top has 23 ``clk`` chains for its 6,023
-``clk`` registers after the copies that keep every register under 16 loads
-(19 before them).
+from its first synthesis. Its scan pins are in the frozen pin list, so a tile
+holds at most 2,700 flops, nine chains of 300. It has 2,653, which leaves 47
+for registers that a change of its pipeline adds, and a tenth chain would need
+scan pins that the pin list rules out (design review, finding G1). The top has
+23 ``clk`` chains for its 6,023 ``clk`` registers after the copies that keep
+every register under 16 loads (19 before them).
 
 Timing budgets
 --------------
 
-Port budgets of the block are the specification's limits
-(signoff/trig_top.limits.toml). The tile's own budgets follow from the top's
-floorplan: its band inputs come from a port buffer a few micrometres away and
-its other ports face registers of the top in the adjacent strip.
+The core clock ``clk`` has a period of 800 ps, with an uncertainty of 27 ps
+for setup and 8 ps for hold and sign-off's 5% on-chip variation. The
+uncertainty stands for jitter and margin, which do not scale with the period,
+so it is that of release 2.0. ``reg_clk`` and both clocks in ``shift`` run at
+100 MHz.
+
+Each neighbour of the block keeps the share of the period that it had at
+888.9 ps. The budgets below are those of the block's constraints. Sign-off's
+limits (signoff/trig_top.limits.toml) hold those of the band, reconstruction
+and trigger ports, and accept the scan ports in ``func`` at the tightest budget
+of their edges, 320 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - block ports
+     - share
+     - budget
+     - at 888.9 ps
+   * - ``band_valid``, ``band_data`` in
+     - 40%
+     - 320 ps
+     - 355 ps
+   * - ``recon_valid``, ``recon_data`` in
+     - 45%
+     - 360 ps
+     - 400 ps
+   * - ``trig_valid``, ``trig_time`` out
+     - 50%
+     - 400 ps
+     - 445 ps
+   * - ``time_clear`` in
+     - 50%
+     - 400 ps
+     - 445 ps
+   * - ``scan_in``, ``scan_out`` of the tile chains in ``func``
+     - 40%
+     - 320 ps
+     - 355 ps
+   * - ``scan_in``, ``scan_out`` of the top's ``clk`` chains in ``func``
+     - 50%
+     - 400 ps
+     - 445 ps
+   * - register port and the ``reg_clk`` chain in ``func``
+     -
+     - 4.5 ns
+     - 4.5 ns
+   * - every port in ``shift``
+     -
+     - 3 ns
+     - 3 ns
+
+``time_clear`` comes from the acquisition controller beside the trigger
+outputs and takes the triggers' budget. The scan ports in ``func`` take the
+budget of their edge, the tile chains that of the band samples on the west edge
+and the top's ``clk`` chains that of the triggers on the lower east edge.
+
+The register port's crossings in both directions and the release of both
+resets are bounded to one core period, 800 ps, with clock latency ignored and
+no hold check. The request and acknowledge levels cross through synchronizers
+while the address and data registers hold still, and each reset is released
+through a synchronizer in its own domain, so these paths need only settle
+within one core period (design review, finding G3).
+
+The tile's own budgets follow from the top's floorplan. Its band inputs come
+from a port buffer a few micrometres away, so their budget is the block's
+320 ps plus 95 ps for the port buffer and the wire to the tile pin, which do
+not scale with the period. Its other ports face registers of the top in the
+adjacent strip, whose clock-to-output and wire do not scale either, so their
+400 ps is that of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -682,33 +780,41 @@ its other ports face registers of the top in the adjacent strip.
      - input delay
      - output delay
    * - ``band_valid``, ``band_data``
-     - 450 ps
+     - 415 ps
      -
-   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``rst_n``
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``rst_n``,
+       ``scan_in``
      - 400 ps
      -
-   * - ``hit_valid``, ``hit_index``, ``cfg_rvalid``, ``cfg_rdata``
+   * - ``hit_valid``, ``hit_index``, ``cfg_rvalid``, ``cfg_rdata``,
+       ``scan_out``
      -
      - 400 ps
    * - every port in ``shift``
      - 3 ns
      - 3 ns
 
-``time_clear`` comes from the acquisition controller beside the trigger
-outputs, and its input delay is taken as 445 ps, the triggers' budget on the
-same interface.
-
 Power
 -----
 
 Power is the sign-off figure ``power_mw``: mode ``func``, the typical corner,
-the whole ``workload`` run of the bench, and the final netlist with its
-extracted parasitics. The block's figure is the sum of the top's own cells,
-the SRAMs' own Liberty power among them, eight times the tile's figure from
-the tile's own run, and 5 mW for each SRAM (40 mW), which the specification
-adds for the SRAMs' arrays. Power by unit comes from the sign-off power table
-(``make power-units``): registers count with their unit, and every other cell
-with the units of the registers that it drives.
+the whole ``workload`` run of the bench at the grade's period, and the final
+netlist with its extracted parasitics. The block's figure is the sum of the
+top's own cells, the SRAMs' own Liberty power among them, eight times the
+tile's figure from the tile's own run, and a figure for each SRAM's array,
+which the specification adds because the SRAM's view has none. An array is
+taken as 5 mW at 1.125 GHz, that is 4.44 pJ a cycle, so at 1.25 GHz it counts
+5.56 mW (44.5 mW for the eight), in the power and in the static drop. Power by
+unit comes from the sign-off power table (``make power-units``): registers
+count with their unit, and every other cell with the units of the registers
+that it drives.
+
+Power recovery of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 cut the power of release 1.2 at the same clock. Every figure in
+this subsection and the next was measured or estimated at 1.125 GHz, with each
+SRAM's array at 5 mW (40 mW).
 
 Release 1.2 draws 151.3 mW (run 025):
 
@@ -742,13 +848,14 @@ Leakage at TT is 0.028 mW a tile (0.3%) and 1.26 mW in the block (0.8%), of
 which the SRAMs' views give 1.03 mW. Internal power is 57% of the tile and
 83% of the top's own cells.
 
-The target is logic power (``power_mw`` less the SRAMs' 40 mW) at least 10%
-below release 1.2's 111.3 mW, so ``power_mw`` at most 140.1 mW, a saving of
-11.2 mW. The SRAMs' Liberty power is part of that logic power, and nearly all
-of it is the clock pin, so a bank read that no hit uses is worth saving.
+Release 2.0's target was logic power (``power_mw`` less the SRAMs' 40 mW) at
+least 10% below release 1.2's 111.3 mW, so ``power_mw`` at most 140.1 mW, a
+saving of 11.2 mW. The SRAMs' Liberty power is part of that logic power, and
+nearly all of it is the clock pin, so a bank read that no hit uses is worth
+saving.
 
-Measures
-~~~~~~~~
+Measures of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -794,13 +901,13 @@ Measures
      - leakage is 0.3% of the tile, and a trial swap of 2,516 tile cells saved
        0.018 mW
 
-The measures add up to 11.8 mW against the 11.2 mW needed. The tile's goal is
+The measures add up to 11.8 mW against the 11.2 mW needed. The tile's goal was
 8.56 mW, its release 1.2 figure less its own measures' 0.05 mW, and the
-block's goal is 140.1 mW. Both stand as goals in the sign-off configurations.
-The top's tree and its other registers are left as they are, because every
-other top register loads in each cycle of the workload (the store's input and
-bank stages, the valid line, the cycle counts, and the trigger registers,
-whose clock arrival is held at the ports).
+block's goal 140.1 mW. Release 2.0 met them with 8.556 mW a tile and 138.5 mW
+for the block (run 032). The top's tree and its other registers were left as
+they were, because every other top register loads in each cycle of the
+workload (the store's input and bank stages, the valid line, the cycle counts,
+and the trigger registers, whose clock arrival release 2.0 held at the ports).
 
 Gated registers and bank reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -857,11 +964,23 @@ that shift clocks every flop. None of the gated registers has a reset. The
 tree is built through each gate: an SRAM's gate stands beside the SRAM's clock
 pin (``ICGx2``) and takes a tap of its row's ladder chosen so that the SRAM
 leads the registers as before, and each register gate takes a tap chosen so
-that its registers meet the row's other registers. The clock arrival at the
-registers of the ``clk`` ports (band samples in the tiles, reconstruction,
-triggers and ``time_clear``) stays within 10 ps at SS and 5 ps at FF of
-release 1.2's, which the block clock report checks against release 1.2's
-figures.
+that its registers meet the row's other registers.
+
+Target of release 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 may use at most 1% more energy a cycle than release 2.0. Release
+2.0's 138.5 mW at 1.125 GHz gives 153.9 mW at 1.25 GHz and 155.4 mW with the
+1%, rounded down, so the block's ``power_mw`` must be at most 155.4 mW.
+Release 2.0 scaled with its 1.23 mW of leakage held, since leakage does not
+grow with the clock, is about 153.8 mW. That leaves about 1.6 mW for what the
+faster grade adds, such as SLVT cells, hold buffers and upsizing (design review,
+finding G2).
+
+The tile's goal follows from its own figure in the same way. Release 2.0's
+8.556 mW less its 0.023 mW of leakage, scaled by 1.25/1.125, with the leakage
+added back, is 9.504 mW, and 1% more gives 9.60 mW. Both goals stand in the
+sign-off configurations (signoff/trig_top.toml and signoff/trig_tile.toml).
 
 ECO of release 1.1
 ------------------
@@ -938,3 +1057,9 @@ Change history
        with the power stage.
      - power on the sustained workload 10% lower in the logic, as a drop-in
        replacement for release 1.2
+   * - 3.0
+     - no change of function, latency in cycles, ports, pins or outline. The
+       core clock is 1.25 GHz (800 ps), and the port budgets keep their share
+       of the period. Both levels are laid out anew.
+     - the 20 GS/s grade of the scope. Release 2.0 stays the part for the
+       18 GS/s grade.
