@@ -13,8 +13,61 @@ Release 1.0 is commit fc17173 (run 020). Release 1.1 is commit 474ec4d (run
 022): release 1.0's layout of the top with the ECO of run 021, and the tile of
 release 1.0 unchanged. Release 1.2 is commit 93096bc (run 025),
 with the layouts and views of release 1.1. Release 2.0 is commit 8abe9f9
-(run 032), both levels laid out anew for less power. doc/releases.rst lists
-the releases.
+(run 032), both levels laid out anew for less power. Release 3.0 is the same
+design at 1.25 GHz, both levels laid out anew. doc/releases.rst lists the
+releases with their commits.
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 is the block for the 20 GS/s grade of the scope. ``clk`` runs at
+1.25 GHz (800 ps), the converter clock divided by 16, and release 2.0 stays the
+part for the 18 GS/s grade at 1.125 GHz. The outline (197.694 x 379.62 um),
+pins, pin orders, ports, function and latency in cycles are those of release
+2.0, so one testbench, one set of FIFO offsets and one chip floorplan serve
+both grades.
+
+The ``clk`` port budgets keep their share of the period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - ports
+     - release 2.0
+     - release 3.0
+   * - ``band_valid``, ``band_data``, and the tile scan chains in ``func``
+     - 355 ps
+     - 320 ps
+   * - ``recon_valid``, ``recon_data``
+     - 400 ps
+     - 360 ps
+   * - ``trig_valid``, ``trig_time``, ``time_clear``, and the top's ``clk``
+       scan chains in ``func``
+     - 445 ps
+     - 400 ps
+   * - bound on the register port's crossings and the reset wires, one core
+       period
+     - 888.9 ps
+     - 800 ps
+
+The register port, the ``reg_clk`` scan chain and every port in ``shift``
+keep their budgets at 100 MHz, and the clock uncertainty stays 27 ps for setup
+and 8 ps for hold. The trigger latency of 13 cycles is 10.4 ns (11.56 ns in
+release 2.0), and a core reset of 4 cycles lasts 3.2 ns.
+
+Both levels are laid out anew, so every view changes in content and keeps its
+name. The hand-off LEFs and pin order files give every pin at release 2.0's
+place, layer and shape, which are release 1.2's.
+
+The clock arrival at the block's port registers is no longer held to that of
+an earlier release. The decimators, the acquisition DSP and the acquisition
+controller close their interfaces again at 1.25 GHz against the reference
+arrival that each hand-off SDC states in its header. The block clock report
+shows the arrival at the port registers beside release 2.0's, and the README's
+targets table gives it with the setup and hold slack of the delivered layout.
+Power on the sustained workload is judged against 155.4 mW, each SRAM's array
+counted at 5.56 mW, and the README gives the measured figure.
 
 Changes in release 2.0
 ----------------------
@@ -131,8 +184,9 @@ Clocks
 ``clk`` enters at the middle of the east edge and ``reg_clk`` on the lower
 east edge. The two clocks are asynchronous. The insertion from the block's
 ``clk`` pin to every register and SRAM clock pin, tiles included, was measured
-by the flat clock report in run 025 (as in run 022), with sign-off's extraction of both levels
-at each corner.
+on release 1.2 at 1.125 GHz by the flat clock report in run 025 (as in run
+022), with sign-off's extraction of both levels at each corner. The README's
+targets table gives the insertion and skew of the delivered layout.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +225,9 @@ Port budgets count from the clock arrival at a reference register, the one of
 the top's registers nearest their mean at both corners. Each hand-off SDC
 names it and states its arrival in its header, as below for releases 1.1 and
 1.2 (runs 022 and 025). Release 1.0 named ``u_store2.data_near_n[39]$_DFF_P_`` for ``clk``, at
-308.0 ps at SS and 175.8 ps at FF.
+308.0 ps at SS and 175.8 ps at FF. From release 2.0 on both levels are laid
+out anew, and the header of each release's own hand-off SDC gives its
+reference register and arrival.
 
 .. list-table::
    :header-rows: 1
@@ -220,43 +276,43 @@ limit is the least budget that sign-off of the top accepts.
      - ``band_valid``, ``band_data``
      - ``clk``
      - in
-     - 355 ps
-     - 355 ps
+     - 320 ps
+     - 320 ps
    * - west
      - decimators
      - ``scan_in``, ``scan_out`` bits 0 to 71 (tile chains)
      - ``clk``
      - in, out
-     - 355 ps
-     - 355 ps
+     - 320 ps
+     - 320 ps
    * - upper east
      - DSP
      - ``recon_valid``, ``recon_data``
      - ``clk``
      - in
-     - 400 ps
-     - 400 ps
+     - 360 ps
+     - 360 ps
    * - lower east
      - controller
      - ``trig_valid``, ``trig_time``
      - ``clk``
      - out
-     - 445 ps
-     - 445 ps
+     - 400 ps
+     - 400 ps
    * - lower east
      - controller
      - ``time_clear``
      - ``clk``
      - in
-     - 445 ps
-     - 445 ps
+     - 400 ps
+     - 400 ps
    * - lower east
      - controller
      - ``scan_in``, ``scan_out`` bits 72 to 94 (top ``clk`` chains)
      - ``clk``
      - in, out
-     - 445 ps
-     - 355 ps
+     - 400 ps
+     - 320 ps
    * - lower east
      - controller
      - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
@@ -277,19 +333,19 @@ limit is the least budget that sign-off of the top accepts.
      - ``reg_clk``
      - in, out
      - 4.5 ns
-     - 355 ps
+     - 320 ps
 
 In ``shift`` every port has 3 ns in and out against 100 MHz clocks, which is
 also the limit. ``rst_n`` and ``reg_rst_n`` have no input delay. The wire from
-each of them to its synchronizer is bounded to 888.9 ps, clock latency
-ignored, and has no hold check. ``scan_en`` is a constant of each mode.
+each of them to its synchronizer is bounded to one core period, 800 ps, clock
+latency ignored, and has no hold check. ``scan_en`` is a constant of each mode.
 
 Resets and time base
 --------------------
 
 Both resets are active low, asserted asynchronously and released through a
 synchronizer in their own domain. Each must last at least 4 cycles of its own
-clock, 3.6 ns for ``rst_n`` and 40 ns for ``reg_rst_n``. The synchronizer
+clock, 3.2 ns for ``rst_n`` and 40 ns for ``reg_rst_n``. The synchronizer
 leaves the cycle of the release uncertain by one. Both resets are held high in
 ``shift``.
 
@@ -313,7 +369,7 @@ rail.
    :widths: 40 20 20 20
 
    * - level
-     - static drop
+     - static drop, release 1.2
      - share
      - run
    * - ``trig_tile``, supplies ideal at its M6 pins
@@ -329,8 +385,12 @@ rail.
      - 3%
      -
 
-The block draws 151.3 mW at TT on the bench's workload (run 025), each tile
-counted with its own run's 8.6 mW and each SRAM taken as 5 mW.
+The README's targets table gives the static drop and the power of the
+delivered layout. Power is taken at TT on the bench's sustained workload, each
+tile counted with its own run's figure and each SRAM's array at 5.56 mW, the
+5 mW assumed at 1.125 GHz at the same energy a cycle. The array's figure feeds
+the static drop as well. Release 3.0's target is 155.4 mW. Release 1.2 drew
+151.3 mW and release 2.0 138.5 mW at 1.125 GHz (runs 025 and 032).
 
 Scan
 ----
@@ -378,16 +438,18 @@ Figures that rest on the SRAM's view
 ------------------------------------
 
 The SRAM has a LEF abstract and a typical Liberty view only, and no layout.
-Its timing at SS and FF is the typical view with a 10% derate, and its power
-is taken as 5 mW. These figures rest on that:
+Its timing at SS and FF is the typical view with a 10% derate, and its
+array's power is taken as 5.56 mW at 1.25 GHz (5 mW at 1.125 GHz). These
+figures rest on that:
 
 - the SRAM clock pins' insertion, which sets the earliest clock pin at both
   corners;
-- every path to or from an SRAM in the setup slack (+62.7 ps at SS) and hold
-  slack (+7.4 ps at FF) of run 025, and in flat timing (run 025: setup
-  +21.6 ps at SS with sign-off's extraction, +13.5 ps with the flow's, and hold
-  +7.7 ps at FF);
+- every path to or from an SRAM in the setup and hold slack of the top and in
+  flat timing, whose figures for the delivered layout are in the README's
+  targets table (release 1.2 at 1.125 GHz, run 025: setup +62.7 ps at SS and
+  hold +7.4 ps at FF, flat setup +21.6 ps at SS with sign-off's extraction and
+  +13.5 ps with the flow's, flat hold +7.7 ps at FF);
 - the arcs through the SRAMs in both timing models;
-- the power of 151.3 mW and the top's static drop of 1.56% (run 025).
+- the block's power and the top's static drop.
 
 They must be checked again once the SRAM's own corners and layout are at hand.
