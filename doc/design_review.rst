@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had no part in it and
 worked concrete cases through it. Each finding below is carried by the
 specification, and each names the test or run that covers it. A second reading
 of the plan later added cases S1 to S5. The change of release 1.1, the trigger
-holdoff applied by ECO, was reviewed in the same way and gave C1 to C4, and the
-power recovery of release 2.0 gave P1 to P5.
+holdoff applied by ECO, was reviewed in the same way and gave C1 to C4, the
+power recovery of release 2.0 gave P1 to P5, and the 1.25 GHz grade of release
+3.0 gave G1 to G3.
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +233,47 @@ power recovery of release 2.0 gave P1 to P5.
      - low
      - The target is ``power_mw`` at most 140.1 mW.
      - the goal on ``power_mw`` in the top's sign-off configuration
+   * - G1
+     - Rank 2 of the tile has 18.9 ps of slack at 888.9 ps and about -70 ps
+       at 800 ps. Moving a carry-save level from rank 2 into rank 3 to close
+       it moves the cut from six to eight words a phase, 2 x 14 bits x 8
+       phases = 224 flops a tile. The tile then has 2,877 flops, more than
+       nine chains of 300 hold (2,700), and a tenth chain needs scan pins that
+       the frozen pin list rules out. The move also costs about 0.3 mW a tile
+       and gains only about 30 of the 70 ps.
+     - high
+     - Logic moves between ranks only where the baseline shows slack in the
+       stage that takes it and the flop count holds, with 47 flops spare a
+       tile. Rank 2 is closed inside its own rank. The specification states
+       the flop ceiling and the top's utilization headroom (53.3% against
+       54%).
+     - the baseline timing of release 2.0's layouts at 0.8 ns with each
+       stage's worst path (run 034), the scan shift simulation through every
+       chain and the floorplan check on each layout (the release run)
+   * - G2
+     - SRAM arrays held at 5 mW while the clock rises 11% understate their
+       power, which is 4.44 pJ a cycle, 5.56 mW at 1.25 GHz. SLVT cells cost
+       10 to 20% more internal energy and ten times the leakage, about 1.7 mW
+       across the block at the 28% cap, and were not counted.
+     - high
+     - The arrays count at 5.56 mW in the power and the static drop, in the
+       locked limits. The target is energy a cycle at most 1% above release
+       2.0's, ``power_mw`` at most 155.4 mW. The cost of SLVT cells, hold
+       buffers and upsizing is tallied from the baseline against the savings
+       before layout.
+     - the power goals of both configurations, sign-off's power and IR checks
+       with the locked SRAM figure, and the estimate table in the
+       specification's section Speed grade
+   * - G3
+     - Both constraint files of the top bounded the register port's
+       crossings, and the functional one the reset release paths, by
+       ``set_max_delay`` 888.9 with the reason "one core period". At 0.8 ns a
+       crossing of 850 ps would pass while the written reason is false. The three-flop synchronizer
+       still gives 1.6 ns, so nothing fails in function.
+     - low
+     - Every bound written as one core period is 800 ps, derived in the
+       specification.
+     - sign-off's sdc and exceptions checks on the new constraints
 
 Checked and sound: register-port resets mid-handshake, the delay range 2 to 128
 over alternating banks, the 16-cycle qualification counter, port budgets
@@ -258,3 +300,10 @@ block for each 0.1 mW of a tile, about 1.2 uW a flop clock pin at TT, the
 leakage of an LVT flop, enable setup at SS with the uncertainty and OCV for an
 enable from a flop or a short cone, gates held open by ``scan_en`` in shift,
 and the top's utilization within 2 points of 52% before the change.
+
+Checked and sound in the release 3.0 change: the misses of release 2.0's
+layouts at 0.8 ns (-68 ps in the tile and -32 ps at the top), the port budgets
+at 40, 45 and 50% of the period, the SRAM read (about 200 ps of 773 ps) and
+write setup margins, clock-gate enables with an early clock, scan shift hold
+timed in ``func``, the register port's wait after a core reset, and static
+drop after scaling, about 1.5% at the top and 0.3% in a tile.
