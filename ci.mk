@@ -1,21 +1,26 @@
 # continuous integration: every step runs, and the summary fails on any miss
 CI_DIR = build/ci
-CI_STEPS = tile-function top-function tile-flow tile-equiv tile-early tile-views top-early tile-fourstate top-fourstate \
-           tile-floorplan
+CI_STEPS = tile-function top-bench top-coverage top-mutants tile-flow tile-equiv tile-early tile-views top-early \
+           tile-fourstate top-fourstate tile-floorplan
 
 # cores and threads
-# Each step is held to CI_STEP_CORES threads. The other steps get one lane of 4 threads for every 8
-# cores, and the top's function check, the longest step by far, gets the rest. Below 8
-# cores the steps run one at a time.
+# The top's function check runs as three sign-off runs (bench, coverage, mutants) side by side, so
+# that the mutant check, which sets the CI's time, never waits for slots held by the other two.
+# Each bench build holds 4 of the sign-off command's slots but compiles one large file on one
+# thread for most of its time. The mutant check therefore gets every core and the coverage check
+# 8, enough for its two builds at once. The other steps share one lane of 4 threads for every 8
+# cores, and below 8 cores they wait until one of the three has ended.
 CI_CORES ?= $(shell nproc)
 CI_LANES := $(shell echo $$(( $(CI_CORES) >= 8 ? $(CI_CORES) / 8 : 0 )))
 CI_STEP_CORES := $(shell echo $$(( $(CI_CORES) < 4 ? $(CI_CORES) : 4 )))
-CI_TOP_FUNCTION_CORES := $(shell echo $$(( $(CI_CORES) - 4 * $(CI_LANES) )))
-CI_JOBS := $(shell echo $$(( 1 + $(CI_LANES) )))
+CI_COVERAGE_CORES := $(shell echo $$(( $(CI_CORES) < 8 ? $(CI_CORES) : 8 )))
+CI_MUTANT_CORES := $(CI_CORES)
+CI_JOBS := $(shell echo $$(( 3 + $(CI_LANES) )))
 
-# the order in which the steps start, the tile's flow early since four steps wait for it
-CI_START_ORDER = top-function tile-flow tile-views top-early tile-equiv tile-early tile-floorplan tile-function \
-                 top-fourstate tile-fourstate
+# the order in which the steps start, the top's function first and the tile's flow early since
+# four steps wait for it
+CI_START_ORDER = top-mutants top-coverage top-bench tile-flow tile-views top-early tile-equiv tile-early \
+                 tile-floorplan tile-function top-fourstate tile-fourstate
 
 # The tile is laid out through global placement. The top is synthesized and checked early against
 # views of that placed tile, which are kept apart from the signed-off views, as is the top's netlist.
@@ -32,7 +37,7 @@ CI_TILE_INSERTION = SS:151 TT:113 FF:91
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/*.result
-	@echo "$(CI_CORES) cores: $(CI_JOBS) steps at a time, $(CI_STEP_CORES) threads a step, $(CI_TOP_FUNCTION_CORES) for top-function"
+	@echo "$(CI_CORES) cores: $(CI_JOBS) steps at a time, $(CI_STEP_CORES) threads a step, $(CI_COVERAGE_CORES) for top-coverage, $(CI_MUTANT_CORES) for top-mutants"
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps || true
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -64,8 +69,14 @@ ci_needs = $(if $(CI_RUN),@grep -q '^PASS' $(CI_DIR)/$(1).result || { echo "FAIL
 ci-tile-function:
 	signoff run signoff/trig_tile.toml --only lock,design,bench,mutants,coverage -j $(CI_STEP_CORES) --out $(CI_DIR)/tile_function
 
-ci-top-function:
-	signoff run signoff/trig_top.toml --only lock,design,bench,mutants,coverage -j $(CI_TOP_FUNCTION_CORES) --out $(CI_DIR)/top_function
+ci-top-bench:
+	signoff run signoff/trig_top.toml --only lock,design,bench -j $(CI_STEP_CORES) --out $(CI_DIR)/top_bench
+
+ci-top-coverage:
+	signoff run signoff/trig_top.toml --only coverage -j $(CI_COVERAGE_CORES) --out $(CI_DIR)/top_coverage
+
+ci-top-mutants:
+	signoff run signoff/trig_top.toml --only mutants -j $(CI_MUTANT_CORES) --out $(CI_DIR)/top_mutants
 
 ci-tile-fourstate:
 	$(MAKE) --no-print-directory fourstate LEVEL=trig_tile

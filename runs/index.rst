@@ -352,6 +352,17 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
      - 0
      - 3,686 / 3,965
 
+   * - 033
+     - trig_top
+     - continuous integration, the top's function check as three sign-off runs
+     - 8abe9f9
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 Records
 -------
 
@@ -385,3 +396,4 @@ Records
 - 030_port_arrival.rst
 - 031_die_width.rst
 - 032_release_2_0.rst
+- 033_ci_time.rst
