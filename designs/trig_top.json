@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1 +reg_period_ns=2.5",
-      "+test=random +seed=2 +channels=3 +rounds=2 +reg_phase_ns=7.1013",
+      "+test=random +seed=2 +channels=3 +rounds=2 +reg_phase_ns=7.1013 +period_ns=0.8889",
       "+test=registers +reg_period_ns=1.25",
       "+test=resets",
       "+test=hits +reg_period_ns=2.5",
