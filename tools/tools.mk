@@ -15,5 +15,6 @@ pnr_script = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 # The tree builder spends skew on timing unless -max_skew bounds it. CTS_ARGS replaces the stock options.
 CTS_TOOL_ARGS = $(strip $(if $(CTS_BUF_LIST),-buf_list {$(CTS_BUF_LIST)}) \
                         $(if $(CTS_MAX_SKEW),-max_skew $(CTS_MAX_SKEW)) \
-                        $(if $(CTS_MAX_SLEW),-max_slew $(CTS_MAX_SLEW)))
+                        $(if $(CTS_MAX_SLEW),-max_slew $(CTS_MAX_SLEW)) \
+                        $(if $(CTS_LEAF_BUFFER),-sink_clustering_buffer $(CTS_LEAF_BUFFER)))
 ORFS_TOOL_ARGS += $(if $(CTS_TOOL_ARGS),CTS_ARGS='$(CTS_TOOL_ARGS)')
