@@ -49,10 +49,11 @@ export SCAN_ENABLE_FANOUT = 16
 
 # clock tree
 export PRE_CTS_TCL = flow/trig_tile/clock_setup.tcl
-# The tree stays release 1.2's. A slew aim of 68 ps without BUFx16f saved 0.067 mW a tile, but
-# moved the tile's insertion 11 ps later at SS and 6 ps at FF, which the top's tree follows and
-# which would move the block's port registers by as much.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# At 800 ps the tree builder filled leaves up to 64 registers and drove them with BUFx12 and
+# BUFx16f, which took 0.21 mW a tile more than release 2.0's tree. Leaves of BUFx4, as release
+# 2.0's were, bring the tree back to about its size.
+export CTS_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 # Skew is held to half the tile's 80 ps, so that the port registers stay within 5% of the period
 # of the mean arrival. The slew aim at SS keeps the clock pins under 60 ps at TT.
 export CTS_MAX_SKEW = 40
