@@ -84,3 +84,15 @@ check-clock: $(call flat_sequential,SS) $(call flat_sequential,FF)
 	    PORT_ARRIVAL_REFERENCE=$(PORT_ARRIVAL_REFERENCE_$(BASE_LEVEL)) PORT_ARRIVAL_ALLOWANCE=$(PORT_ARRIVAL_ALLOWANCE_$(corner))) ) & ) wait; \
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_result,clock_report_func_$(corner));) \
 	exit $$status
+
+# Worst path of each group of setup paths at SS, and the cells on the failing ones by threshold and
+# drive. It is a report and judges nothing.
+.PHONY: report-groups
+report-groups: $(call flat_sequential,SS)
+	@mkdir -p $(FLAT_DIR)
+	@( $(call flat_session,func,SS,path_groups) ); \
+	if grep -q '^REPORT ' $(FLAT_DIR)/path_groups_func_SS.rpt 2>/dev/null; then \
+	    cat $(FLAT_DIR)/path_groups_func_SS.rpt; \
+	else \
+	    tail -5 $(FLAT_DIR)/path_groups_func_SS.log; echo "FAIL path_groups $(LEVEL): no result, see $(FLAT_DIR)/path_groups_func_SS.log"; exit 1; \
+	fi
