@@ -363,6 +363,27 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
      - -
      - -
 
+   * - 034
+     - trig_tile
+     - release 2.0's routed tile at 0.8 ns
+     - b1e68d3
+     - -68.2
+     - -21,980
+     - +8.1
+     - -
+     - -
+     - 3,686
+   * - 034
+     - trig_top
+     - release 2.0's routed top at 0.8 ns
+     - b1e68d3
+     - -31.8
+     - -162.5
+     - +6.5
+     - -
+     - -
+     - -
+
 Records
 -------
 
@@ -397,3 +418,4 @@ Records
 - 031_die_width.rst
 - 032_release_2_0.rst
 - 033_ci_time.rst
+- 034_baseline_0_8ns.rst
