@@ -46,6 +46,9 @@ foreach {name value} $env(SYNTH_PARAMETERS) {
 read_rtl -top $design {*}$parameters {*}$env(SYNTH_FILES)
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+if {[info exists env(SYNTH_CLOCK_PERIOD)] && $env(SYNTH_CLOCK_PERIOD) ne ""} {
+    create_clock -name clk -period $env(SYNTH_CLOCK_PERIOD) [get_ports clk]
+}
 
 synthesize -effort $env(SYNTH_EFFORT)
 
