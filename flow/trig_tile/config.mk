@@ -25,6 +25,10 @@ export SYNTH_VT = $(ASAP7_USE_VT)
 export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*
 export SYNTH_PARAMETERS =
 export SYNTH_NETLIST_FILES = build/trig_tile/synth.v
+# Synthesis aims at 888.9 ps, release 2.0's period, and the layout's repairs close the last 89 ps on
+# the paths that miss at 800 ps. Synthesis at 800 ps spent size on every cone near the period, and
+# the tile drew 9.80 mW on the workload against 9.71 mW this way (runs 035 and 036).
+export SYNTH_CLOCK_PERIOD = 888.9
 
 # floorplan
 export TILE_UTILIZATION = 58
