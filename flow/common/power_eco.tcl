@@ -125,9 +125,30 @@ if {[check_antennas]} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/power_antennas.log
 
-set handle [open $drc]
-set markers [regexp -all {violation type:} [read $handle]]
-close $handle
+proc drc_markers {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]
+    list [regexp -all {violation type:} $text] [lmap name $names {string range $name 4 end}]
+}
+
+# Markers that the incremental route leaves lie between a few nets, as after the main route. Their
+# wires are taken out and routed again, in rounds while the count falls.
+lassign [drc_markers $drc] markers marker_nets
+foreach round {1 2 3} {
+    if {!$markers} break
+    set last $markers
+    foreach name $marker_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "power eco: $markers markers, wires of their nets routed again"
+    detailed_route -output_drc $drc -verbose 1
+    lassign [drc_markers $drc] markers marker_nets
+    if {$markers >= $last} break
+}
 if {$markers} {
     error "power eco: $markers routing markers left"
 }
