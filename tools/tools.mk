@@ -16,5 +16,6 @@ pnr_script = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 CTS_TOOL_ARGS = $(strip $(if $(CTS_BUF_LIST),-buf_list {$(CTS_BUF_LIST)}) \
                         $(if $(CTS_MAX_SKEW),-max_skew $(CTS_MAX_SKEW)) \
                         $(if $(CTS_MAX_SLEW),-max_slew $(CTS_MAX_SLEW)) \
-                        $(if $(CTS_LEAF_BUFFER),-sink_clustering_buffer $(CTS_LEAF_BUFFER)))
+                        $(if $(CTS_LEAF_BUFFER),-sink_clustering_buffer $(CTS_LEAF_BUFFER)) \
+                        $(if $(filter 1,$(CTS_BALANCED)),-no_timing))
 ORFS_TOOL_ARGS += $(if $(CTS_TOOL_ARGS),CTS_ARGS='$(CTS_TOOL_ARGS)')
