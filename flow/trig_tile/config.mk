@@ -33,6 +33,8 @@ export SYNTH_CLOCK_PERIOD = 888.9
 # floorplan
 export TILE_UTILIZATION = 58
 export TILE_ROWS = 156
+# release 2.0's outline, which the top's floorplan and the pin orders hold
+export TILE_DIE_WIDTH = 145.530
 export PRE_FLOORPLAN_TCL = flow/trig_tile/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/trig_tile/scan_swap.tcl
 export IO_CONSTRAINTS = flow/trig_tile/pins.tcl
@@ -58,6 +60,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUF
 # BUFx16f, which took 0.21 mW a tile more than release 2.0's tree. Leaves of BUFx4, as release
 # 2.0's were, bring the tree back to about its size.
 export CTS_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+# A balanced tree, built without regard to the data paths. The builder's tree with skew on purpose
+# took 226 buffers against 192 and 0.06 mW a tile more, and the repairs close every stage without
+# it (run 035).
+export CTS_BALANCED = 1
 # Skew is held to half the tile's 80 ps, so that the port registers stay within 5% of the period
 # of the mean arrival. The slew aim at SS keeps the clock pins under 60 ps at TT.
 export CTS_MAX_SKEW = 40

@@ -28,6 +28,12 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set height [expr {$::env(TILE_ROWS) * $row_height}]
 set width [expr {$area / ($::env(TILE_UTILIZATION) / 100.0) / $height}]
 set width [expr {ceil($width / $site_width - 1e-9) * $site_width}]
+
+# A drop-in replacement keeps the released outline, so a width given in TILE_DIE_WIDTH stands and
+# the utilization follows from it.
+if {[info exists ::env(TILE_DIE_WIDTH)] && $::env(TILE_DIE_WIDTH) ne ""} {
+    set width $::env(TILE_DIE_WIDTH)
+}
 set corners [format "0 0 %.3f %.3f" $width $height]
 set ::env(DIE_AREA) $corners
 set ::env(CORE_AREA) $corners
