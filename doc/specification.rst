@@ -977,10 +977,94 @@ grow with the clock, is about 153.8 mW. That leaves about 1.6 mW for what the
 faster grade adds, such as SLVT cells, hold buffers and upsizing (design review,
 finding G2).
 
-The tile's goal follows from its own figure in the same way. Release 2.0's
-8.556 mW less its 0.023 mW of leakage, scaled by 1.25/1.125, with the leakage
-added back, is 9.504 mW, and 1% more gives 9.60 mW. Both goals stand in the
-sign-off configurations (signoff/trig_top.toml and signoff/trig_tile.toml).
+The tile's goal follows from the split in the section Speed grade. Both goals
+stand in the sign-off configurations (signoff/trig_top.toml and
+signoff/trig_tile.toml).
+
+Speed grade
+-----------
+
+Release 2.0's layouts, timed at 800 ps with no other change, missed setup by
+68.2 ps in the tile (797 of 5,378 endpoints) and by 31.8 ps at the top (21 of
+15,422), and drew 153.37 mW on the workload at 0.8 ns: 9.494 mW a tile, 32.94
+mW of the top's own cells and 44.48 mW of arrays (run 034). In the tile, ranks
+2 to 5 each missed by 66 to 78 ps, because release 2.0's repairs had stopped
+at about 20 ps of slack in every rank, and rank 6 had 76 ps to spare. The
+port budgets held. At the top, the misses started at two high-fanout
+registers, a channel's delay setting and the core reset. Of the 3,411 cells on
+a tile's failing paths, 1,069 were LVT, 2,003 RVT and 339 SLVT, most of them
+of the smallest size.
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 26 20 22
+
+   * - measure
+     - expected gain
+     - expected power
+     - outcome
+   * - SLVT and sizing on the failing cones, by the repairs after the tree and
+       after global routing
+     - about 90 ps in each of ranks 2 to 5 (15% of about 600 ps of logic);
+       the top's few cones close alike
+     - about 0.1 mW a tile: some 3,000 cells 10 to 20% above their internal
+       energy, leakage negligible
+     - every stage met with 6 to 8% SLVT; kept
+   * - synthesis at release 2.0's period, with the repairs closing the rest
+       at 800 ps
+     - none in ps; the repairs spend only on the paths that miss
+     - 0.1 mW a tile below synthesis at 800 ps, which sizes every cone near
+       the period
+     - 9.708 mW against 9.803 mW; kept for the tile, not tried at the top
+       (run 035)
+   * - leaves of the tile's tree driven by BUFx4, as in release 2.0
+     - none
+     - 0.15 mW a tile: at 800 ps the builder drove leaves of up to 64
+       registers with BUFx12 and BUFx16f
+     - 0.147 mW saved; kept
+   * - a balanced tile tree, built without regard to the data paths
+     - none; the repairs close the stages without skew on purpose
+     - 0.06 mW a tile: the builder's tree with skew on purpose took 226
+       buffers against 192
+     - 9.780 to 9.722 mW; kept
+   * - the tile's cheaper tree (slew aim of 68 ps, no BUFx16f)
+     - about -5 ps at each rank through slower clock edges
+     - 0.067 mW a tile (release 2.0's trial)
+     - the tile's power stage then missed setup by 4.2 ps; not kept
+   * - moving logic between ranks
+     - not needed
+     - each flop about 1.3 uW at 1.25 GHz
+     - not used: the repairs closed every rank inside itself, and the flop
+       count stays 2,653
+   * - useful skew at the worst rank
+     - up to the tile's skew margin
+     - none
+     - not used
+   * - downsizing after the tree and the power stage on the routed databases
+     - costs slack down to 30 ps after the tree and 10 ps after routing
+     - as in release 2.0
+     - kept
+
+The estimates add about 0.8 mW of cost in the tiles, and a few hundredths of
+a milliwatt at the top, against the 2.03 mW that the target leaves over the
+measured baseline. Hold at FF keeps its 8 ps uncertainty, so no hold buffers
+are added for the period.
+
+Split of the target
+~~~~~~~~~~~~~~~~~~~
+
+The block's target of 155.4 mW leaves 2.03 mW over the measured baseline
+(153.37 mW). Nearly all of the speed measures fall in the tiles, where 797
+endpoints a tile missed, against 21 at the top. The top's own cells therefore
+keep their baseline of 32.94 mW, and the tiles share the rest: (155.4 - 44.48 -
+32.94) / 8 = 9.747 mW, so the tile's goal is 9.74 mW. An earlier goal of
+9.60 mW, release 2.0's tile scaled to 1.25 GHz plus 1%, took the same share
+of the headroom in each level without regard to where the paths missed. No
+layout of the tile reached it (run 035), and it was replaced by this split
+after those attempts.
 
 ECO of release 1.1
 ------------------

@@ -62,8 +62,8 @@ reason = "every tile register is at most 16 bits wide, so the upper half of the 
 start = "build/trig_tile/route.def"
 keep = ["logic", "pins", "pin_order", "outline"]
 
-# power on the workload at 1.25 GHz: release 2.0's energy a cycle plus 1%, derived in the
-# specification's section Power
+# power on the workload at 1.25 GHz: the tiles' share of the block's 155.4 mW once the arrays and
+# the top's own baseline are taken off, derived in the specification's section Speed grade
 [[goal]]
 figure = "power_mw"
-max = 9.60
+max = 9.74

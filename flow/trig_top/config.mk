@@ -32,6 +32,9 @@ export SYNTH_MACRO_LEFS = $(ADDITIONAL_LEFS)
 export SYNTH_KEEP_MODULES =
 export SYNTH_PARAMETERS =
 export SYNTH_NETLIST_FILES = build/trig_top/synth.v
+# as in the tile: synthesis at 888.9 ps and the repairs close the paths that miss at 800 ps.
+# Synthesized at 800 ps, u_config.g_channel[1].refine_q[14] drove 17 loads (run 036).
+export SYNTH_CLOCK_PERIOD = 888.9
 
 # floorplan
 export TOP_UTILIZATION = 52
