@@ -383,6 +383,26 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - 035
+     - trig_tile
+     - sign-off, synthesis at 888.9 ps, balanced tree
+     - bb8aa5a
+     - +15.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 3,713
+   * - 036
+     - trig_top
+     - sign-off checks of the record, synthesis at 888.9 ps
+     - 57ad223
+     - +30.2
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3,988
 
 Records
 -------
@@ -419,3 +439,5 @@ Records
 - 032_release_2_0.rst
 - 033_ci_time.rst
 - 034_baseline_0_8ns.rst
+- 035_tile_0_8ns.rst
+- 036_top_routing_0_8ns.rst
