@@ -64,8 +64,81 @@ The clock arrival at the block's port registers is no longer held to that of
 an earlier release. The decimators, the acquisition DSP and the acquisition
 controller close their interfaces again at 1.25 GHz against the reference
 arrival that each hand-off SDC states in its header. The block clock report
-shows the arrival at the port registers beside release 2.0's, and the README's
-targets table gives it with the setup and hold slack of the delivered layout.
+of the delivered layout gives it beside release 2.0's (run 037), in ps from
+``clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 14 14 14 14 14
+
+   * - group
+     - corner
+     - min
+     - mean
+     - max
+     - release 2.0 min
+     - release 2.0 max
+   * - band (in the tiles)
+     - SS
+     - 345.6
+     - 352.3
+     - 360.4
+     - 312.2
+     - 337.5
+   * - reconstruction
+     - SS
+     - 336.4
+     - 346.5
+     - 359.7
+     - 309.9
+     - 331.0
+   * - triggers
+     - SS
+     - 342.5
+     - 351.3
+     - 360.2
+     - 309.9
+     - 329.6
+   * - ``time_clear``
+     - SS
+     - 349.0
+     - 349.0
+     - 349.0
+     - 310.9
+     - 310.9
+   * - band (in the tiles)
+     - FF
+     - 205.5
+     - 211.6
+     - 218.5
+     - 185.3
+     - 207.1
+   * - reconstruction
+     - FF
+     - 197.5
+     - 204.8
+     - 212.8
+     - 182.2
+     - 198.1
+   * - triggers
+     - FF
+     - 202.2
+     - 207.0
+     - 212.7
+     - 182.4
+     - 196.5
+   * - ``time_clear``
+     - FF
+     - 205.8
+     - 205.8
+     - 205.8
+     - 183.0
+     - 183.0
+
+The registers arrive 23 to 38 ps later at SS and 11 to 23 ps later at FF than
+in release 2.0, because the tile's tree is now built balanced with BUFx4
+leaves and the top's tree follows the tiles' inner arrival. The README's
+targets table gives the setup and hold slack of the delivered layout.
 Power on the sustained workload is judged against 155.4 mW, each SRAM's array
 counted at 5.56 mW, and the README gives the measured figure.
 

@@ -45,6 +45,16 @@ which commit a release is.
        stage on both routed databases. Both levels laid out anew from rtl/,
        which holds the holdoff, with release 1.2's locked bench (runs 026 to
        031).
+   * - 3.0
+     - 29a4b51
+     - 037
+     - The 20 GS/s grade of the scope: the core clock at 1.25 GHz (800 ps)
+       with the port budgets at the same share of the period, at the same
+       outline, pins, pin orders, ports, function and latency in cycles.
+       Both levels synthesized at release 2.0's period and laid out anew at
+       800 ps, with a balanced tile tree and a routing cut on the top's M5
+       and M6 (runs 034 to 036). Release 2.0 stays the part for the 18 GS/s
+       grade at 1.125 GHz.
 
 Rebuilding a release
 --------------------
@@ -60,7 +70,7 @@ made a link to an empty folder with room and an empty home:
    HOME=$(mktemp -d) make release
 
 with ``COMMIT`` fc17173 for release 1.0, 474ec4d for release 1.1, 93096bc
-for release 1.2 and 8abe9f9 for release 2.0. Release 1.1's ``make release`` also needs ``git archive`` of
+for release 1.2, 8abe9f9 for release 2.0 and 29a4b51 for release 3.0. Release 1.1's ``make release`` also needs ``git archive`` of
 fc17173, which its ECO rebuilt release 1.0 from, so its clone must hold that
 commit. Release 1.2 builds release 1.0's top from its own tree and checks its
 final DEF against the released one before the ECO starts.
@@ -75,3 +85,9 @@ From release 2.0 on, rtl/ and tb/ hold release 1.2's function with the
 holdoff built in, exactly as the patches of release 1.2 gave it, and both
 levels are laid out anew from them. The ECO level of releases 1.1 and 1.2 is
 no longer in the tree.
+
+Releases 2.0 and 3.0 are the two grades of one design, and both stay
+buildable. The lock check of release 2.0 fails against the limits that are
+locked from release 3.0 on (the clock of 0.8 ns, the port budgets and the
+SRAM arrays at 5.56 mW), while every other check judges release 2.0 as it was
+signed off.

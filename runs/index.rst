@@ -403,6 +403,26 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 3,988
+   * - 037
+     - trig_tile
+     - release 3.0, sign-off under the release bars
+     - 29a4b51
+     - +15.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 3,713
+   * - 037
+     - trig_top
+     - release 3.0, sign-off under the release bars
+     - 29a4b51
+     - +30.2
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3,988
 
 Records
 -------
@@ -441,3 +461,4 @@ Records
 - 034_baseline_0_8ns.rst
 - 035_tile_0_8ns.rst
 - 036_top_routing_0_8ns.rst
+- 037_release_3_0.rst
