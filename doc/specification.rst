@@ -1012,7 +1012,8 @@ Measures
        the top's few cones close alike
      - about 0.1 mW a tile: some 3,000 cells 10 to 20% above their internal
        energy, leakage negligible
-     - every stage met with 6 to 8% SLVT; kept
+     - every stage met, with 5.2% SLVT in the tile and 2.2% at the top;
+       kept
    * - synthesis at release 2.0's period, with the repairs closing the rest
        at 800 ps
      - none in ps; the repairs spend only on the paths that miss
