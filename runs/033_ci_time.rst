@@ -67,8 +67,8 @@ the sources of 8abe9f9 beside other layout runs on the machine::
     PASS  mutants      2 of 2 items passed, 1613 s
 
 ``top-bench`` failed only in its lock check (2 of 8 locked files changed),
-because ../shared/lock already holds release 3.0's limits files while the
-sources were release 2.0's. The mutant check caught 30 of 30 and 18 of 20 with
+because the locked limits are already release 3.0's while the sources were
+release 2.0's. The mutant check caught 30 of 30 and 18 of 20 with
 run 032's two survivors.
 
 .. list-table::
@@ -135,3 +135,12 @@ top's bench fails one run, which would fail ``top-bench`` and most likely
 
     FAIL  bench        15 of 16 items passed, 617 s
             fail run/test=random,seed=2,channels=3,rounds=2,reg_phase_ns=7.1013: BENCH FAIL at 12806.800 ns: no trigger was held off after the HOLDOFF writes, after: 1 HOLDOFF writes among the strays
+
+Measured at the release commit
+------------------------------
+
+CI of 29a4b51, release 3.0's commit, with the clock at 0.8 ns and the second
+random run of the top's bench at 0.8889 ns, passed 12 of 12 steps in 1,233 s
+on 15 cores on a quiet machine and in 1,410 s held to 8 cores beside the
+release's run on the other seven (run 037). The 15-core figure lies inside
+this record's estimate of 1,050 to 1,300 s and 33 s over the 20-minute aim.

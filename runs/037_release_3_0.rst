@@ -131,11 +131,17 @@ Pins
 CI
 --
 
-CI of 29a4b51 (``.ci/run`` on a fresh clone), held to 8 cores
-(``taskset -c 7-14``) while this release ran on the other seven, passed 12 of
-12 steps in 1,410 s; the top's mutant check was the last to end (1,407 s)::
+CI of 29a4b51 (``.ci/run`` on a fresh clone) passed 12 of 12 steps both
+times. Held to 8 cores (``taskset -c 7-14``) while this release ran on the
+other seven, it took 1,410 s; on all 15 cores of the quiet machine after the
+release, 1,233 s, 33 s over the 20-minute aim. The top's mutant check was the
+last to end each time::
 
-    16:44:17 PASS top-bench (622 s)
-    16:47:14 PASS top-coverage (799 s)
-    16:57:22 PASS top-mutants (1407 s)
+    8 cores:  16:44:17 PASS top-bench (622 s)   16:47:14 PASS top-coverage (799 s)   16:57:22 PASS top-mutants (1407 s)
+    15 cores: 18:26:37 PASS top-bench (577 s)   18:29:48 PASS top-coverage (768 s)   18:37:30 PASS top-mutants (1230 s)
     12 passed, 0 failed
+
+Against release 2.0's CI (1,706 s on 15 cores beside the release's top
+sign-off, and no 8-core time) the three sign-off runs of the top's function
+check took 473 s off on 15 cores. What is left is the mutant check's own
+chain (run 033).
