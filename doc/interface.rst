@@ -394,13 +394,19 @@ Requests on one resource
    * - a request pending when ``rst_n`` ends
      - served after the first 31 core cycles out of reset, the time in which
        the port withdraws a request whose acknowledge it took before the reset
+   * - ``reg_req`` falls before ``reg_ack`` rises
+     - the access is withdrawn. It is performed once if the port had sampled
+       the request and not at all otherwise, and ``reg_ack`` is not raised
+       for it. The next request is taken once the core's acknowledge of a
+       performed access has fallen.
    * - ``reg_rst_n`` asserted during an access, at any phase of the handshake
      - the access is lost. ``reg_ack`` falls or stays low and is not raised
        for it, and a write takes effect once if its request reached the core
        and not at all otherwise. It is never repeated.
    * - ``reg_req`` still high when ``reg_rst_n`` ends
-     - a request that the port had taken before the reset is not taken again,
-       and the port waits until ``reg_req`` has been low for a cycle
+     - a request that ``reg_req`` held at any ``reg_clk`` edge of the reset is
+       not taken after it, whether or not the port had taken it, and the port
+       waits until ``reg_req`` has been low for a cycle
    * - a request in the first ``reg_clk`` cycle after ``reg_rst_n`` ends
      - sampled in that cycle and served normally
    * - an access in the first core cycle after ``rst_n`` ends

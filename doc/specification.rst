@@ -385,10 +385,11 @@ through a three-flop synchronizer, with the address and data held in
 ``reg_clk`` registers. The core performs the access on the configuration bus
 and returns an acknowledge level through a two-flop synchronizer, with the read
 data held in ``clk`` registers while it is high. When the ``reg_clk`` side sees
-the acknowledge it takes the read data, withdraws its request and raises
-``reg_ack``, which then stays high until ``reg_req`` falls. A new request is
-taken only after ``reg_req`` has been low for a cycle and the core's
-acknowledge has fallen.
+the acknowledge it withdraws its request and, if ``reg_req`` has stayed high
+since the request was taken, takes the read data and raises ``reg_ack``, which
+then stays high until ``reg_req`` falls. An access whose ``reg_req`` falls
+before that ends without ``reg_ack``. A new request is taken only after
+``reg_req`` has been low for a cycle and the core's acknowledge has fallen.
 
 A core reset alone (``rst_n``) clears the configuration of every tile and
 channel and the core's acknowledge. A request that is pending is performed
@@ -411,8 +412,17 @@ on a core period of at least 0.63 ns.
 
 A register-port reset alone (``reg_rst_n``) clears ``reg_ack`` and the pending
 request. An access that the core has already started completes, and its
-acknowledge is discarded. The first request after the reset ends is taken once
-the core's acknowledge has fallen.
+acknowledge is discarded. A request that ``reg_req`` holds at a ``reg_clk``
+edge while ``reg_rst_n`` is low is stale, and is not taken after the reset,
+whether or not the port had taken it, until ``reg_req`` has been low for a
+cycle. The synchronized port reset rises two edges after ``reg_rst_n``, so the
+port tells a stale request from one raised in the first cycle after the reset
+by the level of the reset at each edge. The synchronized reset is low at an
+edge when ``reg_rst_n`` was low two edges before or has fallen since, and a
+request that is high at that edge and at the two before it is stale. A request
+raised in the first ``reg_clk`` cycle after the reset was low at the reset's
+last edge, and is taken at the first edge at which the synchronized reset is
+high, once the core's acknowledge has fallen.
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~

@@ -29,19 +29,39 @@ module reg_port (
     assign reg_ack = ~reg_ack_n;
     assign reg_rdata = ~reg_rdata_n;
 
-    // A request that the port had taken or acknowledged when its reset came is not taken
-    // again while reg_req stays high, so that an access cut by the reset is never repeated.
+    // A request that reg_req holds at an edge while reg_rst_n is low is stale until reg_req
+    // falls, so that it is never taken after the reset. The synchronized port reset is low at
+    // an edge when reg_rst_n was low two edges before or has fallen since, so a request is
+    // stale when it was held high over those edges against a low port reset. A request
+    // raised in the first cycle after the reset was low at its last edge and stays fresh.
     reg         stale;
+    reg  [1:0]  held;
+
+    always @(posedge reg_clk) begin
+        held <= {held[0], reg_req};
+    end
 
     always @(posedge reg_clk) begin
         if (!reg_req)
             stale <= 1'b0;
-        else if (!port_rst_n && (request || reg_ack))
+        else if (!port_rst_n && held == 2'b11)
             stale <= 1'b1;
     end
 
     wire take = reg_req & ~request & ~reg_ack & ~done_seen & ~stale;
     wire finish = request & done_seen;
+
+    // an access whose request falls before its acknowledge ends without one
+    reg         withdrawn;
+
+    always @(posedge reg_clk) begin
+        if (take)
+            withdrawn <= 1'b0;
+        else if (request && !reg_req)
+            withdrawn <= 1'b1;
+    end
+
+    wire answer = finish & reg_req & ~withdrawn;
 
     always @(posedge reg_clk) begin
         if (!port_rst_n)
@@ -63,7 +83,7 @@ module reg_port (
     always @(posedge reg_clk) begin
         if (!port_rst_n)
             reg_ack_n <= 1'b1;
-        else if (finish)
+        else if (answer)
             reg_ack_n <= 1'b0;
         else if (!reg_req)
             reg_ack_n <= 1'b1;
@@ -72,7 +92,7 @@ module reg_port (
     always @(posedge reg_clk) begin
         if (!port_rst_n)
             reg_rdata_n <= {32{1'b1}};
-        else if (finish)
+        else if (answer)
             reg_rdata_n <= ~read_hold;
         else if (!reg_req)
             reg_rdata_n <= {32{1'b1}};

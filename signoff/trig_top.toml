@@ -25,3 +25,10 @@ files = ["models/fakeram7_64x256.v", "tb/model/tile_model.sv", "tb/model/top_mod
          "tb/power/store_read_check.sv", "tb/power/refine_registers_check.sv"]
 inc = ["tb"]
 plusargs = ["+test=refine +reg_period_ns=2.5", "+test=reads +reg_period_ns=2.5"]
+
+# the register port's resets and withdrawn requests, with the port's answer checked at every
+# edge; a bench of its own, because the locked bench stays as it is
+[[extra_bench]]
+top = "reg_port_reset_tb"
+files = ["models/fakeram7_64x256.v", "tb/port/reg_port_reset_tb.sv"]
+plusargs = ["+test=held", "+test=held_write", "+test=during", "+test=taken", "+test=first", "+test=withdrawn"]
