@@ -13,9 +13,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, so its derate is doubled to 10%.
+# The SRAM has a typical view only, so its derate is doubled to 10%, on its setup and hold
+# checks as well as on its read delay.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
 
 # test control
 # The chains shift only, so scan_en is held high for the whole mode.

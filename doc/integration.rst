@@ -511,7 +511,8 @@ Figures that rest on the SRAM's view
 ------------------------------------
 
 The SRAM has a LEF abstract and a typical Liberty view only, and no layout.
-Its timing at SS and FF is the typical view with a 10% derate, and its
+Its timing at SS and FF is the typical view with a 10% derate on its read
+delay and on its setup and hold checks, and its
 array's power is taken as 5.56 mW at 1.25 GHz (5 mW at 1.125 GHz). These
 figures rest on that:
 

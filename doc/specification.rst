@@ -666,8 +666,8 @@ The top's registers and the SRAMs hang on leaves tuned to the tiles' inner
 arrival. The SRAM clock pins are scheduled about 40 ps ahead of the top's
 registers at SS, which the read tolerates because its clock-to-output of
 218 ps is far inside the period. At FF that lead shrinks to about 23 ps against
-the SRAM inputs' hold of 55 ps (50 ps with the 10% derate of a typical-only
-view), so each SRAM input needs about two delay cells. Scan shift uses the same
+the SRAM inputs' hold of 55 ps (the typical view's 50 ps with the 10% derate
+of a typical-only view), so each SRAM input needs about two delay cells. Scan shift uses the same
 trees.
 
 The row buffers that drive each tile pin and its row's ladder are ``BUFx8``,
