@@ -138,10 +138,10 @@ power recovery of release 2.0 gave P1 to P5, and the 1.25 GHz grade of release
        held off. No model is exact from R+16 on, and a write of ``HOLDOFF``
        from 10 to 1000 on an armed channel does the same.
      - high
-     - The specification extends each window in which triggers are not
-       defined until every holdoff that may have started in it has ended,
-       counted with the larger of the old and new ``H``. The sustained run is
-       configured before traffic.
+     - After each window in which triggers are not defined, the specification
+       issues a trigger exactly where no holdoff of a trigger that issued
+       runs, each holdoff with ``H`` before or after the write that it meets.
+       The sustained run is configured before traffic.
      - top bench ``test=holdoff_window`` at seeds 3 and 4 (arming and
        ``HOLDOFF`` writes among qualified pulses, compared from the end of the
        extended window), ``test=workload`` with a holdoff on every channel,

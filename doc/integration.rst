@@ -182,10 +182,10 @@ Each channel has a trigger holdoff, set by the new channel register
 ``HOLDOFF`` at channel address 5 (bits 15:0, 0 after reset). With ``HOLDOFF``
 at 0 the triggers are those of release 1.0. The block register ``ID`` reads
 0x5452_4702, where release 1.0 read 0x5452_4701, and software can tell the
-releases apart by it. The windows after an arming write and after a write to
-an armed channel in which triggers are not defined are extended while a
-holdoff that may have started in them runs, as the specification's Holdoff
-section states. No port, pin, pin order, outline or supply changes.
+releases apart by it. After the windows that follow an arming write and a write
+to an armed channel, in which triggers are not defined, the triggers follow
+the holdoffs of the triggers that issued in them, as the specification's
+Holdoff section states. No port, pin, pin order, outline or supply changes.
 
 Views of the top that change: ``trig_top.gds``, ``trig_top.v``,
 ``trig_top.spef``, both timing models and both hand-off constraints, whose
@@ -424,10 +424,10 @@ leaves the cycle of the release uncertain by one. Both resets are held high in
 
 ``time_clear`` is timed to ``clk`` with the triggers' budget. Band samples
 that enter in the cycle in which it is high are cycle 0 of the timestamps.
-After a core reset the first cycle out of reset is cycle 0, which the reset
-synchronizer leaves uncertain by one cycle. A system that needs a defined zero,
-or compares timestamps across resets, must pulse ``time_clear`` after every
-core reset, once the core has left reset.
+With ``rst_n`` rising at the pins in cycle ``m``, cycle 0 is cycle ``m+3``, or
+``m+4`` where the synchronizer takes a cycle more. A system that needs a
+defined zero, or compares timestamps across resets, must pulse ``time_clear``
+after every core reset, in cycle ``m+4`` or later.
 
 Power
 -----
@@ -504,7 +504,7 @@ to the controller.
      - ``clk`` to ``recon_valid[3]``
    * - ``pins_controller.txt``
      - M6
-     - 324
+     - 332
      - ``scan_in[72]`` to ``trig_valid[3]``
 
 Figures that rest on the SRAM's view

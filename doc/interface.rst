@@ -216,13 +216,14 @@ Address map
    * - ``reg_addr[15:12]``
      - target
    * - 0 to 7
-     - tile ``t = reg_addr[15:12]``, register ``reg_addr[7:0]``; bits 11:8 must
-       be zero
+     - tile ``t = reg_addr[15:12]``, register ``reg_addr[7:0]``; an address
+       with any of bits 11:8 set selects no register
    * - 8
-     - channel ``c = reg_addr[5:4]``, register ``reg_addr[3:0]``; bits 11:6 must
-       be zero
+     - channel ``c = reg_addr[5:4]``, register ``reg_addr[3:0]``; an address
+       with any of bits 11:6 set selects no register
    * - 9
-     - block registers, ``reg_addr[3:0]``; bits 11:4 must be zero
+     - block registers, ``reg_addr[3:0]``; an address with any of bits
+       11:4 set selects no register
    * - 10 to 15
      - none
 
@@ -370,13 +371,13 @@ Requests on one resource
    * - a write and then a read of the same register
      - the read returns the written value, since accesses are done one at a
        time in the order of their handshakes
-   * - a write to a tile while it is enabled, or to a channel while it is
-       armed
+   * - a write to a writable register of an enabled tile, or to a channel
+       while it is armed
      - the write takes effect within 8 core cycles after it reaches the
        register; a tile's hits are then not defined until it is disabled and
        enabled again, and a channel's triggers are not defined in those 8
-       cycles, a window that a holdoff extends as the specification's Holdoff
-       section states
+       cycles. The triggers after them follow the holdoffs of the triggers
+       that issued, as the specification's Holdoff section states
    * - a request while ``rst_n`` is asserted, or one that ``rst_n`` meets
        on its way to the core or while the core performs it
      - not acknowledged during the reset, and performed once after the core
@@ -418,14 +419,15 @@ Requests on one resource
    * - a write of ``HOLDOFF`` while a holdoff runs
      - the holdoff that runs keeps the value it started with and ends as it
        would have. The written value applies to the triggers that issue after
-       the write has taken effect. Triggers around the write are not defined,
-       in the window that the specification's Holdoff section extends, except
-       that none issues while the running holdoff lasts.
+       the write has taken effect. Triggers in the 8 core cycles after the
+       write reaches the core are not defined, except that none issues while
+       the running holdoff lasts, and the triggers after them follow the
+       specification's Holdoff section.
    * - a write of 0 to ``ARM`` while a holdoff runs
-     - the channel issues no trigger from the write on, and its holdoff is
-       cleared once the write has taken effect. An arming write that follows
-       starts the channel with no holdoff, with its triggers not defined in
-       the arming window as extended there.
+     - the channel issues no trigger after ``reg_ack`` rises for the write,
+       and its holdoff is cleared once the write has taken effect. An arming
+       write that follows starts the channel with no holdoff, with its
+       triggers not defined in the arming window.
    * - ``time_clear`` while a holdoff runs
      - the holdoff runs on unchanged, and the triggers after it carry the new
        cycle numbers

@@ -180,13 +180,16 @@ Enable
 ``CTRL`` bit 0 enables the tile. While it is 0 the level states are unknown,
 the width counters invalid, the runt flags clear and no hit is reported. The
 filter and the history keep running. Outputs after enabling depend only on the
-configuration and on the samples that follow, provided ``band_valid`` is low
-from 8 cycles before the enabling write reaches the tile until it has taken
-effect. The block's bench keeps ``band_valid`` low from 8 cycles before the
-write is requested until 4 cycles after it is acknowledged.
+configuration, the history and the samples that follow, provided
+``band_valid`` is low from 8 cycles before the enabling write reaches the tile
+until it has taken effect. Without that gap the tile's hits are not defined
+until it is disabled and enabled again with it. The block's bench keeps
+``band_valid`` low from 8 cycles before the write is requested until 4 cycles
+after it is acknowledged.
 
 Configuration registers should be written while the tile is disabled. A write
-to an enabled tile takes effect within 4 cycles of reaching it. The state that
+to a writable register of an enabled tile takes effect within 4 cycles of
+reaching it. The state that
 the old settings leave then depends on the cycle in which the write lands, so
 the tile's hits are not defined from the write until the tile is disabled and
 enabled again.
@@ -199,8 +202,9 @@ clears the history to zero, the level states to unknown, the width counters,
 the runt flags, every pipeline valid bit and every configuration register. The
 other data registers have no reset, and no hit output is unknown after reset.
 Configuration registers are clocked through clock gates enabled by their write
-strobe or by reset, so that reset reaches them. A configuration request in a
-cycle in which ``rst_n`` is low is ignored and gives no response.
+strobe or by reset, so that reset reaches them. A configuration request gives no
+response if ``rst_n`` is low in its cycle or in either of the two cycles after
+it.
 
 Configuration port
 ~~~~~~~~~~~~~~~~~~
@@ -318,9 +322,10 @@ where ``n`` is the number of the cycle in which the band samples entered the
 block. Band samples that enter in the cycle in which ``time_clear`` is high at
 the block's pins are cycle 0, and the count goes on from there. Samples that
 entered before that cycle keep the numbering they had. After a core reset and before the first
-``time_clear``, cycle 0 is the first cycle in which the core is out of reset,
-which the reset synchronizer leaves uncertain by one cycle. A system that needs
-a defined zero pulses ``time_clear``. Each channel keeps its own copy of the
+``time_clear``, with ``rst_n`` rising at the pins in cycle ``m``, cycle 0 is
+cycle ``m+3``, or ``m+4`` where the synchronizer takes a cycle more, and
+``time_clear`` is taken from that cycle on. A system that needs a defined zero
+pulses ``time_clear``. Each channel keeps its own copy of the
 cycle count, and ``time_clear`` and reset clear all four together.
 
 ``trig_valid[c]`` and ``trig_time[48c+47:48c]`` for band samples that entered in
@@ -351,9 +356,7 @@ less than 16 cycles after an arming write is acknowledged (see Hit path), and
 in the 8 cycles after a write to a register of an armed channel reaches the
 core (see the interface description). A trigger that issues in such a window
 may start a holdoff, with the value of ``HOLDOFF`` before or after a write of
-it. Each window is therefore extended at the pins by these rules, in which
-``Hmax`` is the larger of ``H`` before and after the write (for any write other
-than one of ``HOLDOFF``, simply ``H``):
+it. In the window:
 
 * A holdoff that runs when the window opens runs to its end, and no trigger
   issues while it does.
@@ -361,15 +364,12 @@ than one of ``HOLDOFF``, simply ``H``):
   low-band tile reported a hit of any machine for those band samples, or where
   that tile's own hits are not defined. No trigger can issue without such a
   hit.
-* A cycle ``m`` in which a trigger may have issued extends the window to
-  cycle ``m+Hmax`` at least.
-* In the extension, a trigger that the channel would issue with no holdoff
-  running may issue or be dropped, and it extends the window in the same way.
-
-The window ends in the first cycle after its stated end that no extension
-reaches, and every trigger after it is exact. With ``H`` at 0 the windows are
+After the stated window a trigger issues exactly where no holdoff of a
+trigger that issued runs, and a trigger that issued in the window holds off
+with ``H`` before or after a ``HOLDOFF`` write that it meets. With ``H`` at 0 the windows are
 those of release 1.0. A channel that is configured and armed before its band
-samples carry hits has no extension (design review, finding C1).
+samples carry hits issues no trigger in the window (design review, finding
+C1).
 
 Register port
 ~~~~~~~~~~~~~
@@ -465,8 +465,8 @@ The reference model lives in the testbench (tb/model/) and computes every
 output in every cycle from this document alone. Outputs are exact in every
 cycle after reset, with the exceptions stated above: the hits of a tile in
 the cycles around a write to it while enabled, and the triggers of a channel up
-to 16 cycles after it is armed and around a write to it while armed, each
-window extended as stated under Holdoff. The model is exact after an enabling
+to 16 cycles after it is armed and around a write to it while armed, with the
+holdoffs of the triggers that issued in those windows as stated under Holdoff. The model is exact after an enabling
 write under the ``band_valid`` gap stated under Enable. The testbench runs a
 holdoff of 65535 cycles to its end.
 
@@ -491,7 +491,8 @@ Resets of one clock domain alone
        configuration and keeps triggering, and its holdoffs run on.
 
 Both resets are asserted asynchronously and released through a synchronizer
-in their own domain. A reset must last at least 4 cycles of its clock.
+in their own domain. A reset must last at least 4 cycles of its clock, and
+``reg_rst_n`` at least 40 ns.
 
 Sizes
 -----

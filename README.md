@@ -126,7 +126,8 @@ Open items and known weaknesses, which no check of the release judges:
   been checked by the deck;
 - the hand-off netlist and SPEF carry the router's name in their headers;
 - the register port's 31-cycle wait after a core reset assumes `reg_clk` at
-  100 MHz or faster and a core period of at least 0.63 ns;
+  100 MHz or faster and a core period of at least 0.63 ns, and a register-port
+  reset must last at least 40 ns as well as 4 cycles of `reg_clk`;
 - a term of the tile's filter at a shift that the top's register rounds do not
   reach can still survive another mutant draw (run 024);
 - the top's bench runs take about 48 s against the bench's 40 s, which the
