@@ -27,46 +27,113 @@ foreach inst [$block getInsts] {
     set start([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Repairs may only touch the open cells and their nets. Every other cell is held in place and
+# size, because the repairs otherwise move neighbours to make room.
+proc hold_all_but {open} {
+    set block [ord::get_db_block]
+    set open_nets [dict create]
+    foreach name [dict keys $open] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set open_nets [$net getName] 1
+            }
+        }
+    }
+    set held {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $open [$inst getName]]} continue
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {![dict exists $open_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    list $held $locked
+}
+
+proc release {held locked} {
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+proc open_cell {cells pin} {
+    upvar $cells open
+    if {[get_property $pin is_port]} {
+        return 0
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [dict exists $open [$inst getName]]} {
+        return 0
+    }
+    dict set open [$inst getName] 1
+    return 1
+}
+
+# Nets over their slew or capacitance limit on the routed wires are repaired first, with their
+# drivers and loads open and nothing else.
+global_route -start_incremental
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set limits [sta::redirect_string_end]
+set over [dict create]
+foreach line [split $limits \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+        error "power eco: no pin or port $name"
+    }
+    foreach net_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+        open_cell over $net_pin
+    }
+}
+if {[dict size $over]} {
+    puts "power eco: [dict size $over] cells on nets over their limits"
+    lassign [hold_all_but $over] held locked
+    repair_design_helper
+    release $held $locked
+}
+
 # downsizing on paths with slack at both corners
 # Drivers of registers keep their size. On the routed tile their downsizing raised the registers'
 # internal power at TT by about as much as it saved in the drivers.
-global_route -start_incremental
 set resized [dict create]
 foreach name [downsize_cells $::env(POWER_ECO_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) 1] {
     dict set resized $name 1
 }
 puts "power eco: [dict size $resized] cells resized"
 
-# Repairs may only touch the resized cells and their nets. Every other cell is held in place and
-# size, because the repairs otherwise move neighbours to make room.
-set open_nets [dict create]
-foreach name [dict keys $resized] {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set open_nets [$net getName] 1
+# Cells on paths that miss setup on the routed wires join the resized ones, so that the repair
+# below may size and buffer them too.
+set failing 0
+foreach corner $::env(CORNERS) {
+    foreach path_end [find_timing_paths -path_delay max -corner $corner -slack_max 0 \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+        foreach point [get_property $path_end points] {
+            incr failing [open_cell resized [get_property $point pin]]
         }
     }
 }
-set held {}
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $resized [$inst getName]]} continue
-    if {![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-    }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-foreach net [$block getNets] {
-    if {![dict exists $open_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-}
+puts "power eco: $failing cells on failing paths"
+lassign [hold_all_but $resized] held locked
 
 # The repairs run only on a miss, because they pad hold on ends that meet it narrowly.
 set missed 0
@@ -82,15 +149,9 @@ if {$missed} {
     repair_timing_helper -setup
     repair_timing_helper -hold
 }
-foreach object $held {
-    $object setDoNotTouch 0
-}
 
 # legalize the changed cells alone
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+release $held $locked
 check_placement
 
 # Nets of every cell whose size or place changed lose their wires, and only they are routed again.
