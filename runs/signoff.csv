@@ -17,19 +17,19 @@ trig_tile,wire_length_um,128895
 trig_top,bench_band_samples_per_cycle,64
 trig_top,bench_recon_samples_per_cycle,128
 trig_top,bench_trigger_latency_cycles,13
-trig_top,cell_area_um2,3987.59
+trig_top,cell_area_um2,3992.72
 trig_top,core_area_um2,62010.9
 trig_top,die_area_um2,75048.6
 trig_top,excepted_endpoints,268
 trig_top,exceptions,14
-trig_top,hold_slack_ns,0.0058
+trig_top,hold_slack_ns,0.008939
 trig_top,max_delays_ns,0.8
 trig_top,period_ns,0.8
-trig_top,power_mw,155.312
-trig_top,setup_slack_ns,0.030205
-trig_top,synth_cells,15569
-trig_top,timed_endpoints,31498
-trig_top,wire_length_um,361104
+trig_top,power_mw,155.271
+trig_top,setup_slack_ns,0.016684
+trig_top,synth_cells,15677
+trig_top,timed_endpoints,31510
+trig_top,wire_length_um,365363
 trig_top_holdoff,bench_band_samples_per_cycle,64
 trig_top_holdoff,bench_recon_samples_per_cycle,128
 trig_top_holdoff,bench_trigger_latency_cycles,13

@@ -1,4 +1,4 @@
-# PINS_REFERENCE is the build folder of a rebuild of release 2.0, laid out as build/ is.
+# PINS_REFERENCE is the build folder of a rebuild of the release whose pins are kept, laid out as build/ is.
 PINS_TOP_LEF = handoff/trig_top.lef
 PINS_TILE_LEF = trig_tile/views/trig_tile.lef
 PINS_ORDER_DIR = handoff
