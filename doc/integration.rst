@@ -17,6 +17,25 @@ with the layouts and views of release 1.1. Release 2.0 is commit 8abe9f9
 design at 1.25 GHz, both levels laid out anew. doc/releases.rst lists the
 releases with their commits.
 
+Changes in release 3.1
+----------------------
+
+Release 3.1 replaces release 3.0 at the same clock, outline, pins, pin
+orders, ports and latency. Two faults are mended. A request that ``reg_req``
+holds at a ``reg_clk`` edge while ``reg_rst_n`` is low is never taken after
+the reset, and an access whose ``reg_req`` falls before ``reg_ack`` rises ends
+without ``reg_ack`` (the interface's Requests on one resource). Release 3.0
+could answer the access after such a reset with the data of the lost one. The
+SRAM's 10% derate now applies to its setup and hold checks as well as to its
+read delay, so its inputs are timed against 55 ps of hold at FF.
+
+The top is laid out anew, so ``trig_top.gds``, ``trig_top.v``,
+``trig_top.spef``, both timing models and both hand-off constraints change in
+content, with the reference register and arrival in each SDC's header.
+``trig_top.lef`` and the pin order files are release 3.0's. The tile and its
+views are release 3.0's. The port registers' clock arrival, below, lies within
+6 ps of release 3.0's at both corners.
+
 Changes in release 3.0
 ----------------------
 
@@ -64,7 +83,7 @@ The clock arrival at the block's port registers is no longer held to that of
 an earlier release. The decimators, the acquisition DSP and the acquisition
 controller close their interfaces again at 1.25 GHz against the reference
 arrival that each hand-off SDC states in its header. The block clock report
-of the delivered layout gives it beside release 2.0's (run 037), in ps from
+of the delivered layout gives it beside release 2.0's (run 039), in ps from
 ``clk``:
 
 .. list-table::
@@ -80,62 +99,62 @@ of the delivered layout gives it beside release 2.0's (run 037), in ps from
      - release 2.0 max
    * - band (in the tiles)
      - SS
-     - 345.6
-     - 352.3
-     - 360.4
+     - 345.1
+     - 353.1
+     - 361.0
      - 312.2
      - 337.5
    * - reconstruction
      - SS
-     - 336.4
-     - 346.5
-     - 359.7
+     - 340.1
+     - 349.0
+     - 361.0
      - 309.9
      - 331.0
    * - triggers
      - SS
-     - 342.5
-     - 351.3
-     - 360.2
+     - 337.6
+     - 352.9
+     - 359.2
      - 309.9
      - 329.6
    * - ``time_clear``
      - SS
-     - 349.0
-     - 349.0
-     - 349.0
+     - 343.3
+     - 343.3
+     - 343.3
      - 310.9
      - 310.9
    * - band (in the tiles)
      - FF
-     - 205.5
-     - 211.6
-     - 218.5
+     - 204.9
+     - 212.2
+     - 219.1
      - 185.3
      - 207.1
    * - reconstruction
      - FF
-     - 197.5
-     - 204.8
-     - 212.8
+     - 199.3
+     - 206.2
+     - 215.1
      - 182.2
      - 198.1
    * - triggers
      - FF
-     - 202.2
-     - 207.0
-     - 212.7
+     - 197.5
+     - 208.7
+     - 213.1
      - 182.4
      - 196.5
    * - ``time_clear``
      - FF
-     - 205.8
-     - 205.8
-     - 205.8
+     - 202.0
+     - 202.0
+     - 202.0
      - 183.0
      - 183.0
 
-The registers arrive 23 to 38 ps later at SS and 11 to 23 ps later at FF than
+The registers arrive 24 to 33 ps later at SS and 12 to 20 ps later at FF than
 in release 2.0, because the tile's tree is now built balanced with BUFx4
 leaves and the top's tree follows the tiles' inner arrival. The README's
 targets table gives the setup and hold slack of the delivered layout.

@@ -55,6 +55,45 @@ which commit a release is.
        800 ps, with a balanced tile tree and a routing cut on the top's M5
        and M6 (runs 034 to 036). Release 2.0 stays the part for the 18 GS/s
        grade at 1.125 GHz.
+   * - 3.1
+     - be9e729
+     - 039
+     - Release 3.0 with two faults mended, at the same outline, pins, pin
+       orders, ports and latency: a request that ``reg_req`` holds over a
+       register-port reset is never taken after it, and an access whose
+       request is withdrawn raises no ``reg_ack`` (run 038). The SRAM's 10%
+       derate applies to its setup and hold checks as well as to its read
+       delay. The top is laid out anew, and the tile is release 3.0's.
+
+Known faults
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - fault
+     - releases
+     - replaced by
+   * - A request that ``reg_req`` holds at a ``reg_clk`` edge while
+       ``reg_rst_n`` is low is taken after the reset when the port had not
+       sampled it before the reset, and its acknowledge answers the next
+       access with the lost access's data. A write in that place is
+       acknowledged and never performed (run 038).
+     - 1.0, 1.1, 1.2, 2.0 and 3.0, which have the same register port
+     - 3.1 for the 20 GS/s grade. No release of the 18 GS/s grade (1.125
+       GHz) carries the mend: releases 1.0 to 1.2 are replaced by 2.0, which
+       carries the fault too, and a mended 18 GS/s part is not built. Until
+       then the controller must hold ``reg_req`` low at every ``reg_clk``
+       edge at which ``reg_rst_n`` is low, and ignore a ``reg_ack`` that
+       rises while ``reg_req`` is low.
+   * - The SRAM's derate scaled its read delay but not its setup and hold
+       checks, so the SRAM inputs were timed against the typical view's
+       50 ps in place of 55 ps.
+     - 1.0 to 3.0, signed off with those constraints
+     - 3.1. Release 3.0's layout, timed flat at FF with the derated
+       checks, holds its SRAM inputs by +6.3 ps, and release 3.1's by
+       +14.3 ps (run 039). Releases 1.0 to 2.0 were not timed again.
 
 Rebuilding a release
 --------------------
@@ -70,7 +109,8 @@ made a link to an empty folder with room and an empty home:
    HOME=$(mktemp -d) make release
 
 with ``COMMIT`` fc17173 for release 1.0, 474ec4d for release 1.1, 93096bc
-for release 1.2, 8abe9f9 for release 2.0 and 29a4b51 for release 3.0. Release 1.1's ``make release`` also needs ``git archive`` of
+for release 1.2, 8abe9f9 for release 2.0, 29a4b51 for release 3.0 and
+be9e729 for release 3.1. Release 1.1's ``make release`` also needs ``git archive`` of
 fc17173, which its ECO rebuilt release 1.0 from, so its clone must hold that
 commit. Release 1.2 builds release 1.0's top from its own tree and checks its
 final DEF against the released one before the ECO starts.

@@ -605,6 +605,8 @@ of cells, taps included, over the same 6,355 um2, and the utilization check
 reads 53.1%, within the target's 2 points (run 021). Release 2.0's top reads
 53.3% (run 031), so about 44 um2 of cells can still be added to the top before
 it reaches the 54% that the target allows (design review, finding G1).
+Release 3.1's register-port mend adds three flops and their logic and reads
+53.4% (run 039).
 
 With the RTL frozen at e0f61f2, before the register copies, the same
 derivation gave 2,708 um2 of cells, 5,523 um2 of free area, an 11.56 um strip
@@ -1023,8 +1025,8 @@ Measures
        the top's few cones close alike
      - about 0.1 mW a tile: some 3,000 cells 10 to 20% above their internal
        energy, leakage negligible
-     - every stage met, with 5.2% SLVT in the tile and 2.2% at the top;
-       kept
+     - every stage met, with 5.2% SLVT in the tile and 1.4% at the top
+       (2.2% in release 3.0's top); kept
    * - synthesis at release 2.0's period, with the repairs closing the rest
        at 800 ps
      - none in ps; the repairs spend only on the paths that miss

@@ -423,6 +423,36 @@ standard-cell area in um2. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 3,988
+   * - 038
+     - trig_top
+     - sign-off, register-port mend and the SRAM's derated checks
+     - 36e5ece
+     - +16.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,993
+   * - 039
+     - trig_tile
+     - release 3.1, sign-off under the release bars
+     - be9e729
+     - +15.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 3,713
+   * - 039
+     - trig_top
+     - release 3.1, sign-off under the release bars
+     - be9e729
+     - +16.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,993
 
 Records
 -------
@@ -462,3 +492,5 @@ Records
 - 035_tile_0_8ns.rst
 - 036_top_routing_0_8ns.rst
 - 037_release_3_0.rst
+- 038_register_port_reset.rst
+- 039_release_3_1.rst

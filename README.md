@@ -15,21 +15,26 @@ cells in all.
 
 ![trig_top, routed](doc/images/trig_top.png)
 
-The block of release 3.0 (197.694 x 379.62 um, the outline of releases 1.2
+The block of release 3.1 (197.694 x 379.62 um, the outline of releases 1.2
 and 2.0): tiles in the west column, the top's logic strip and the SRAM column
-to the east (run 037).
+to the east (run 039).
 
 ## Releases
 
-The hand-off is release 3.0, commit 29a4b51: the 1.25 GHz grade (period
+The hand-off is release 3.1, commit be9e729: the 1.25 GHz grade (period
 800 ps) with release 2.0's outline, pins, pin orders, ports, function and
 latency in cycles, so that one bench, one set of FIFO offsets and one chip
-floorplan serve both grades. Release 2.0 (8abe9f9) stays the part for the
-18 GS/s grade at 1.125 GHz. Run 037, one `make release` on a fresh clone of
-29a4b51 with an empty build folder and an empty home, is the release record;
-doc/releases.rst lists every release with its commit and the commands that
-rebuild and sign it off. Building and signing it off needs the sign-off
-command `signoff` and the tools that tools/README.rst lists (see Use).
+floorplan serve both grades. It replaces release 3.0 (29a4b51), whose
+register port could answer an access with the data of one lost to a
+register-port reset, and its constraints now derate the SRAM's setup and
+hold checks as well as its read delay (runs 038 and 039). Release 2.0
+(8abe9f9) stays the part for the 18 GS/s grade at 1.125 GHz and carries the
+register-port fault (doc/releases.rst, Known faults). Run 039, one `make
+release` on a fresh clone of be9e729 with an empty build folder and an empty
+home, is the release record; doc/releases.rst lists every release with its
+commit and the commands that rebuild and sign it off. Building and signing it
+off needs the sign-off command `signoff` and the tools that tools/README.rst
+lists (see Use).
 
 The grade keeps release 2.0's power measures and adds its own: both levels
 synthesized at release 2.0's period with the layout's repairs closing the
@@ -41,7 +46,7 @@ measure's expected gain and cost and the split of the power target, and runs
 
 | what | where |
 |---|---|
-| RTL and bench | rtl/; tb/ (tb/model, tb/*.sv and tb/*.svh as locked, release 1.2's bench); tb/power/, the project's extra bench of the top |
+| RTL and bench | rtl/; tb/ (tb/model, tb/*.sv and tb/*.svh as locked, release 1.2's bench); tb/power/, the checkers of the project's first extra bench of the top; tb/port/, its extra bench of the register port's resets |
 | layout flow | flow/trig_tile/, flow/trig_top/, flow/common/, flow/power.mk (the power stage and the stage power report) |
 | constraints | constraints/, one SDC a level and mode |
 | sign-off | signoff/trig_tile.toml and signoff/trig_top.toml with their locked limits, the power stage's frozen check and the power goals |
@@ -50,7 +55,7 @@ measure's expected gain and cost and the split of the power target, and runs
 
 ## Targets and results
 
-Figures are from run 037 at 29a4b51, the tiles' power from the tile's own run.
+Figures are from run 039 at be9e729, the tiles' power from the tile's own run.
 Flat timing reads sign-off's extraction of both levels.
 
 | target | limit | tile | block |
@@ -58,23 +63,23 @@ Flat timing reads sign-off's extraction of both levels.
 | sign-off command, release bars | SIGNOFF PASS | PASS | PASS |
 | core clock | 800 ps (1.25 GHz), 27 ps setup and 8 ps hold uncertainty | 800 ps | 800 ps |
 | port budgets in `func` | band 320 ps in, reconstruction 360 ps in, triggers 400 ps out, register port 4.5 ns | band 415 ps in (the tile's own) | as the limits give them, all met |
-| power on the workload, TT | 155.4 mW block (tile goal 9.74 mW) | 9.722 mW | 155.31 mW, an estimate, see below |
-| setup slack at SS | >= 0 | +15.0 ps | +30.2 ps (top), +15.0 ps (flat) |
-| hold slack at FF | >= 0 | +10.1 ps | +5.8 ps (top), +5.9 ps (flat) |
-| clock insertion at SS | 350 ps tile, 595 ps block | 215 ps max | 378 ps max (225 ps at FF) |
-| clock skew at SS | 80 ps tile, 100 ps block | 23 ps | 82 ps |
-| port registers' clock arrival | shown beside release 2.0's, not held | | +23 to +38 ps at SS, +11 to +23 ps at FF |
+| power on the workload, TT | 155.4 mW block (tile goal 9.74 mW) | 9.722 mW | 155.27 mW, an estimate, see below |
+| setup slack at SS | >= 0 | +15.0 ps | +16.7 ps (top), +15.0 ps (flat) |
+| hold slack at FF, SRAM inputs against 55 ps | >= 0 | +10.1 ps | +8.9 ps (top), +10.5 ps (flat) |
+| clock insertion at SS | 350 ps tile, 595 ps block | 215 ps max | 378 ps max (226 ps at FF) |
+| clock skew at SS | 80 ps tile, 100 ps block | 23 ps | 76 ps |
+| port registers' clock arrival | shown beside release 2.0's, not held | | +24 to +33 ps at SS, +12 to +20 ps at FF |
 | static drop per rail | 1% tile, 2% top (3% block) | 0.35% | 1.48% |
 | latency | 10 cycles tile, 20 cycles block | 6 (4.8 ns) | 13 (10.4 ns) |
 | throughput | 64 band, 128 reconstruction samples a cycle | 8 | 64 and 128 |
 | coarse stages | >= 480 ps, no negative slack | 640 to 721 ps | |
 | flop fanout | <= 16 loads | 15 | 15 |
-| SLVT share | <= 28% of cells | 5.2% | 2.2% |
-| utilization at the floorplan | 58% tile, 52% top | 58.4% | 53.3% |
+| SLVT share | <= 28% of cells | 5.2% | 1.4% |
+| utilization at the floorplan | 58% tile, 52% top | 58.4% | 53.4% |
 | die area | 6,200 um2 tile, 75,100 um2 block | 6,130 um2 | 75,049 um2 |
-| pins and pin orders | release 2.0's | equal | equal |
+| pins and pin orders | release 3.0's, which are release 2.0's | equal | equal |
 | scan chains | <= 300 flops, own chains a tile | 9, 295 at most | 96 through the block |
-| cells | 24,000 tile, 17,000 top | 23,590 synthesized | 15,569 synthesized |
+| cells | 24,000 tile, 17,000 top | 23,590 synthesized | 15,677 synthesized |
 | mutants caught, default draw | 85% of 30, 70% of 20 | 30 and 20 | 30 and 18 (two gate enables stuck open) |
 | coverage | 90% lines and branches | 100% | 100% |
 
@@ -83,24 +88,25 @@ Power rests on the SRAMs' typical-only Liberty view and the arrays' assumed
 cycle), so the block's power and drop figures are estimates. The tile's goal
 follows the split of the block's target in the specification's section Speed
 grade; a first goal of 9.60 mW was missed by every layout and replaced by it
-(run 035). Excerpts of the reports of run 037 are in signoff/reports.
+(run 035). Excerpts of the reports of run 039 are in signoff/reports.
 
 ## What is closed and what is open
 
-Closed in release 3.0: every check of the sign-off command under the release
+Closed in release 3.1: every check of the sign-off command under the release
 bars at both levels, the power goals and the power stage's frozen checks
 among them, and the project's own checks on the delivered layouts (stage,
 latency and fanout at both levels, utilization, SLVT, floorplan, scan shift
 through every chain, four-state runs, the block clock report at SS and FF and
 flat timing across the hierarchy in both modes at both corners). `make handoff
 handoff-check` writes and reads back every hand-off view, and the hand-off
-LEFs and pin orders equal those of release 2.0's build (run 032).
+LEFs and pin orders equal those of release 3.0's build, and so release
+2.0's (run 039).
 
 Open items and known weaknesses, which no check of the release judges:
 
 - SRAM timing, power and drop rest on the SRAM's typical-only view and an
-  assumed 5.56 mW each, so those figures, the block's 155.31 mW among them,
-  are estimates; the block is 0.09 mW inside its target;
+  assumed 5.56 mW each, so those figures, the block's 155.27 mW among them,
+  are estimates; the block is 0.13 mW inside its target;
 - the locked bench's second random run runs at 0.8889 ns: at 0.8 ns its draw
   writes `HOLDOFF` 2 under traffic and no trigger is held off after it, so the
   bench's own check that one is fails at the end of the run, after every
@@ -114,9 +120,14 @@ Open items and known weaknesses, which no check of the release judges:
   and layout seeds moved the tile by 0.1 to 0.3 mW (run 035), and the top's
   router closed five layouts in a row only once M5 and M6 got a cut in global
   routing (run 036);
-- the port registers' clock arrival is 23 to 38 ps later at SS than release
+- the port registers' clock arrival is 24 to 33 ps later at SS than release
   2.0's, which the chip team takes up in its interface timing at the new
   clock (doc/integration.rst);
+- the register port's resets with requests held over them are tested only
+  by the extra bench tb/port/, which the sign-off command does not count at a
+  release, since the locked bench has no such case;
+- the 18 GS/s grade has no release with the register-port mend: release 2.0
+  carries the fault (doc/releases.rst gives the controller's workaround);
 - two mutants of the gated logic survive in release 2.0's draw, each an enable
   stuck open, which no output defined by the specification shows; the mutant
   check flattens the design, so the extra bench's checkers act in the
@@ -130,11 +141,11 @@ Open items and known weaknesses, which no check of the release judges:
   reset must last at least 40 ns as well as 4 cycles of `reg_clk`;
 - a term of the tile's filter at a shift that the top's register rounds do not
   reach can still survive another mutant draw (run 024);
-- the top's bench runs take about 48 s against the bench's 40 s, which the
-  bench check notes but does not fail;
-- CI of the release commit took 1,233 s on 15 cores on a quiet machine, 33 s
-  over the 20-minute aim, and 1,410 s held to 8 cores with the release's own
-  run on the other seven (run 037); the top's mutant check sets it, with one
+- the top's bench runs took 58 s and 65 s in run 039's two sign-off runs
+  against the bench's 40 s, which the bench check notes but does not fail;
+- CI of the release commit took 1,059 s on 15 cores on a quiet machine,
+  inside the 20-minute aim, and 1,360 s held to 8 cores with a release run on
+  the other seven (run 039); the top's mutant check sets it, with one
   Verilator build of the mutated design of 400 to 500 s and the mutant runs on
   the cores left (run 033).
 
@@ -158,7 +169,7 @@ runs.
 | `make report-groups LEVEL=trig_top` | the worst path of each group of paths at SS and the cells on the failing ones |
 | `make power-report LEVEL=trig_tile STAGE=cts` | a stage's power on the workload activity of the last sign-off run (of the same netlist only) |
 | `make power-units LEVEL=trig_top` | power by unit from the last sign-off run |
-| `make check-pins PINS_REFERENCE=DIR` | the hand-off LEFs and pin orders against the build folder of a rebuild of release 2.0 |
+| `make check-pins PINS_REFERENCE=DIR` | the hand-off LEFs and pin orders against the build folder of a rebuild of an earlier release |
 
 build/ is best made a link to a folder with room, for example under
 /var/cache. The documents are in doc/: the specification, the interface, the
