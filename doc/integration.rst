@@ -13,9 +13,11 @@ Release 1.0 is commit fc17173 (run 020). Release 1.1 is commit 474ec4d (run
 022): release 1.0's layout of the top with the ECO of run 021, and the tile of
 release 1.0 unchanged. Release 1.2 is commit 93096bc (run 025),
 with the layouts and views of release 1.1. Release 2.0 is commit 8abe9f9
-(run 032), both levels laid out anew for less power. Release 3.0 is the same
-design at 1.25 GHz, both levels laid out anew. doc/releases.rst lists the
-releases with their commits.
+(run 032), both levels laid out anew for less power. Release 3.0 is commit
+29a4b51 (run 037), the same design at 1.25 GHz, both levels laid out anew.
+Release 3.1 is commit be9e729 (run 039): release 3.0 with the register-port
+mend and the SRAM's derated checks, the top laid out anew, and the tile of
+release 3.0 unchanged. doc/releases.rst lists the releases with their commits.
 
 Changes in release 3.1
 ----------------------

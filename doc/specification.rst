@@ -16,11 +16,12 @@ once and placed eight times. ``trig_top`` holds the eight tiles, eight SRAMs of
 64 x 256 bits and the top's own logic. Ports and registers are listed in the
 interface description (doc/interface.rst), which this document does not repeat.
 
-Release 3.0, described here, serves the 20 GS/s grade of the scope, whose core
+Release 3.1, described here, serves the 20 GS/s grade of the scope, whose core
 clock is the converter clock divided by 16. Release 2.0 is the same design at
-1.125 GHz (888.9 ps) and stays the part for the 18 GS/s grade. Both have the
-same outline, pins, pin orders, ports, function and latency in cycles, so one
-testbench, one set of FIFO offsets and one chip floorplan serve both grades.
+1.125 GHz (888.9 ps), except for the register-port fault that the release list
+names (Releases, Known faults), and stays the part for the 18 GS/s grade. Both
+have the same outline, pins, pin orders, ports and latency in cycles, so one
+set of FIFO offsets and one chip floorplan serve both grades.
 
 Conventions
 -----------
@@ -364,6 +365,7 @@ it. In the window:
   low-band tile reported a hit of any machine for those band samples, or where
   that tile's own hits are not defined. No trigger can issue without such a
   hit.
+
 After the stated window a trigger issues exactly where no holdoff of a
 trigger that issued runs, and a trigger that issued in the window holds off
 with ``H`` before or after a ``HOLDOFF`` write that it meets. With ``H`` at 0 the windows are
@@ -1161,3 +1163,12 @@ Change history
        of the period. Both levels are laid out anew.
      - the 20 GS/s grade of the scope. Release 2.0 stays the part for the
        18 GS/s grade.
+   * - 3.1
+     - no change of latency, ports, pins or outline. A request that
+       ``reg_req`` holds at a ``reg_clk`` edge of a register-port reset is
+       never taken after it, an access whose ``reg_req`` falls before
+       ``reg_ack`` rises ends without ``reg_ack``, and the SRAM's 10% derate
+       covers its setup and hold checks as well as its read delay. The top is
+       laid out anew, and the tile is release 3.0's.
+     - the fault of releases 1.0 to 3.0 (Releases, Known faults). Release 3.1
+       replaces release 3.0 for the 20 GS/s grade.

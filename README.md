@@ -22,9 +22,9 @@ to the east (run 039).
 ## Releases
 
 The hand-off is release 3.1, commit be9e729: the 1.25 GHz grade (period
-800 ps) with release 2.0's outline, pins, pin orders, ports, function and
-latency in cycles, so that one bench, one set of FIFO offsets and one chip
-floorplan serve both grades. It replaces release 3.0 (29a4b51), whose
+800 ps) with release 2.0's outline, pins, pin orders, ports and latency in
+cycles, so that one set of FIFO offsets and one chip floorplan serve both
+grades. It replaces release 3.0 (29a4b51), whose
 register port could answer an access with the data of one lost to a
 register-port reset, and its constraints now derate the SRAM's setup and
 hold checks as well as its read delay (runs 038 and 039). Release 2.0
